@@ -1,0 +1,44 @@
+# tdec_chan: limits of the channel partition, from the specification
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[timing]
+max_delay_ns = 1.0
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "rx_clk"
+modes = ["func"]
+period_ns = 1.6
+uncertainty_ns = [0.008, 0.040]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+[power]
+corner = "SS"
+macro_mw = { fakeram_256x128 = 6.0, fakeram7_64x256 = 5.0 }
+
+[[goal]]
+figure = "bench_symbol_interval_cycles"
+max = 2
+
+[[goal]]
+figure = "bench_stream_switch_cycles"
+max = 16
