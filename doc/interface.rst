@@ -170,7 +170,8 @@ A quad carries the four kept coefficients of one block after dequantization.
    * - 54
      - frame start: the Y0 block of the frame's first MCU
    * - 55
-     - abort: the stream's frame is cut; block and coefficients are zero
+     - abort: the stream's frame is cut; block, frame start and coefficients
+       are zero
 
 Blocks of one MCU leave an engine in the order Y0, Y1, Cb, Cr with no block of
 another stream of that engine between them. Blocks of the two engines
@@ -234,7 +235,8 @@ The demux handles each packet as follows, in this order.
    in LANE_BAD. No stream changes.
 #. A packet for a disabled stream is dropped without a count.
 #. A packet that a ``sop`` or a reset cuts short is dropped, counted in
-   LANE_CUT, and clears the stream's sync flag.
+   LANE_CUT, and clears the stream's sync flag. A packet cut inside its
+   header is counted and changes no stream.
 #. A stream whose sync flag is clear drops every packet until a frame-start
    packet arrives while its engine has released it (STREAM_STATUS.busy low).
    That packet is written into the emptied buffer and sets the flag. A dropped
@@ -245,7 +247,17 @@ The demux handles each packet as follows, in this order.
    packet, when it lacks the frame-start flag after a frame-end packet, or
    when it has the frame-end flag while two frame ends are already waiting.
 
-A dropped packet is dropped whole: none of its bytes reach the buffer.
+A dropped packet is dropped whole: none of its bytes reach the buffer. A
+packet fits when the buffer's free words, times 16, less the bytes already held
+in the stream's partial word, are at least its length.
+
+Whenever a stream's sync flag clears (a drop or cut that rule 3 or 5 names, a
+disable or a decode error) while its engine holds an open frame, the engine
+abandons that frame at once without saving state, sends an abort quad and
+releases the stream. The data left in the buffer, complete frames included, is
+discarded when the next frame start is accepted. A stream is busy while its
+frame is open or its abort quad has not yet been sent, and not after its last
+MCU.
 
 Pacing
 ~~~~~~
@@ -272,11 +284,13 @@ mode of ISO/IEC 10918-1, without byte stuffing or markers:
 
 * a DC code from the DC table of the block's class, followed by a magnitude of
   S bits (S at most 11); the value is the difference to the DC of the previous
-  block of the same component (Y, Cb or Cr), which starts at 0 in every frame;
+  block of the same component (Y, Cb or Cr), which starts at 0 in every frame.
+  The DC sum is kept as 12 bits two's complement and wraps;
 * AC codes from the AC table of the class, each a run/size byte RS followed by
   S magnitude bits (S at most 10). RS = 0x00 ends the block (EOB), RS = 0xF0
   skips 16 zeros (ZRL), and any other byte skips R = RS >> 4 zeros and places a
-  coefficient. The block also ends when position 63 is filled.
+  coefficient. The block also ends when position 63 is filled. A ZRL that ends exactly at position 63 also ends the
+  block.
 
 Bits are taken most significant first. A magnitude of S bits with its first
 bit 0 stands for the value minus 2^S - 1. The payload of a frame ends after its
@@ -327,7 +341,10 @@ context window. Byte b of a word is bits 8b + 7 to 8b.
      - spare
 
 Write words 0 to 13 while the stream is disabled and its engine has released
-it. The engine reads them at every switch to the stream.
+it. The engine reads them at every switch to the stream. A table whose counts
+give more codes than its lengths allow, or more than 12 or 162 symbols,
+decodes to unspecified values, but the engine still ends every block and never
+hangs.
 
 Output format
 -------------
@@ -472,7 +489,8 @@ Channel register map (word index w in the window):
      - bits 32i + 31 to 32i of the staging register
 
 A commit is refused, and leaves the context unchanged, while the stream is
-enabled or busy. A load is always performed; the state word of an active
+enabled or busy. Neither a commit nor a refusal changes the staging register.
+The 16-bit counters saturate at 65,535. A load is always performed; the state word of an active
 stream may be stale.
 
 PERF counts, for each engine, the largest number of cycles between two symbols
