@@ -371,14 +371,17 @@ that would cross a 4 KB boundary is split there into two bursts. Each burst has
 AWSIZE 4, AWBURST INCR, AWCACHE 0011, AWPROT 000, AWID 0 and all strobes set.
 At most four bursts are outstanding. A response other than OKAY is counted in
 AXI_ERR_COUNT and its code kept in AXI_ERR_RESP. BASE and PITCH, multiples of
-16, are taken at each frame's first quad. A stream's segment is written to its
+16, are taken with W and H at each frame's first quad. A stream's segment is written to its
 bank only after the master has read the segment before it.
 
 Registers
 ---------
 
 Registers are 32 bits wide at byte addresses. Reserved bits read 0 and ignore
-writes. An address that names no register reads 0 and ignores writes.
+writes. An address that names no register, an unaligned one included, reads 0
+and ignores writes. Every count is 16 bits wide and saturates at 65,535. A
+write clears it, and an event in the same cycle as the clearing write counts
+afterwards as 1.
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +402,7 @@ writes. An address that names no register reads 0 and ignores writes.
    * - 0x008
      - AXI_ERR_COUNT
      - RW
-     - responses other than OKAY; a write clears it
+     - bits 15:0, responses other than OKAY; a write clears it
    * - 0x00C
      - AXI_ERR_RESP
      - RO
@@ -423,9 +426,12 @@ writes. An address that names no register reads 0 and ignores writes.
    * - 0x80C + 0x10 g
      - FRAMES[g]
      - RW
-     - frames whose last segment has been written; a write clears it
+     - bits 15:0, frames whose last burst has its response; a write clears
+       it
 
-Stream g = 8c + s is stream s of channel c. A write to CFG[g] is passed on to
+Stream g = 8c + s is stream s of channel c. The map addresses eight streams a
+channel, as built with ENGINES = 2. A build with three engines needs a wider
+stream field in the channel map and in CTX_ADDR. A write to CFG[g] is passed on to
 the channel. A write that changes W or H while the stream is enabled keeps the
 old W and H and applies only the enable bit.
 
@@ -490,7 +496,7 @@ Channel register map (word index w in the window):
 
 A commit is refused, and leaves the context unchanged, while the stream is
 enabled or busy. Neither a commit nor a refusal changes the staging register.
-The 16-bit counters saturate at 65,535. A load is always performed; the state word of an active
+ A load is always performed; the state word of an active
 stream may be stale.
 
 PERF counts, for each engine, the largest number of cycles between two symbols
@@ -522,7 +528,8 @@ Requests that meet
      - not acknowledged until the core domain has left reset, then performed
    * - Register access during a cfg reset
      - the master keeps ``reg_req`` low; a request that has reached the core
-       domain completes there, and its acknowledge is lost
+       domain completes there, and its acknowledge is lost; a new request is
+       taken once that acknowledge has fallen
    * - Register access during a lane reset
      - performed as usual
 

@@ -230,7 +230,7 @@ module tdec_regs #(
       for (int g = 0; g < 32; g++) begin
         if (clear_frames && stream == 5'(g)) begin
           frames[g] <= (frame_done && frame_stream == 5'(g)) ? 16'd1 : 16'd0;
-        end else if (frame_done && frame_stream == 5'(g)) begin
+        end else if (frame_done && frame_stream == 5'(g) && frames[g] != 16'hffff) begin
           frames[g] <= frames_next;
         end
       end
@@ -245,7 +245,7 @@ module tdec_regs #(
     end else begin
       if (clear_errors) begin
         error_count <= {15'd0, resp_error};
-      end else if (resp_error) begin
+      end else if (resp_error && error_count != 16'hffff) begin
         error_count <= error_count + 16'd1;
       end
       if (resp_error) begin
