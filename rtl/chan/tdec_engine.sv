@@ -114,24 +114,38 @@ module tdec_engine #(
     .rdata (sram_rdata)
   );
 
-  // Register the payload check of each stream. A check one cycle late is safe,
-  // because 53 words still hold a worst-case MCU. It is stale in the cycle after
-  // the demux empties a buffer, and for two cycles after a pop, so the stream is
-  // ignored until sync has been high for a cycle and the popped mark has gone.
+  // Register the channel's inputs to the schedule, so that cycle A starts from
+  // flops. A payload check one cycle late is safe, because 53 words still hold a
+  // worst-case MCU. It is stale in the cycle after the demux empties a buffer, and
+  // for two cycles after a pop, so the stream is ignored until sync has been high
+  // for a cycle and the popped mark has gone. A stream that loses sync is left one
+  // cycle later, which only delays its abort.
   logic [3:0] payload_ok;
+  logic [3:0] enable_q;
   logic [3:0] sync_q;
+  logic [3:0] lost_q;
   logic [3:0] pop_hold;
   logic [3:0] mark_pop;
   logic [3:0] lost;
   logic [3:0] ready;
 
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      lost[j] = frame_open[j] && !(strm_sync[j] && strm_enable[j]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       payload_ok <= '0;
+      enable_q   <= '0;
       sync_q     <= '0;
+      lost_q     <= '0;
       pop_hold   <= '0;
     end else begin
+      enable_q <= strm_enable;
       sync_q   <= strm_sync;
+      lost_q   <= lost;
       pop_hold <= mark_pop;
       for (int j = 0; j < 4; j++) begin
         payload_ok[j] <= ((strm_wr_ptr[j] - rd_ptr[j]) >= READY_WORDS) || strm_mark_valid[j];
@@ -141,8 +155,7 @@ module tdec_engine #(
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      lost[j]  = frame_open[j] && !(strm_sync[j] && strm_enable[j]);
-      ready[j] = strm_enable[j] && strm_sync[j] && sync_q[j] && !abort_pending[j] && !closing[j]
+      ready[j] = enable_q[j] && sync_q[j] && !abort_pending[j] && !closing[j]
                  && (credit[j] || seg_open[j]) && payload_ok[j] && !mark_pop[j] && !pop_hold[j];
     end
   end
@@ -172,7 +185,7 @@ module tdec_engine #(
   logic [1:0] switch_target;
   logic mcu_go;
 
-  assign stop     = err_q || (engaged && lost[current]);
+  assign stop     = err_q || (engaged && lost_q[current] && frame_open[current]);
   assign boundary = !switching && !mcu_active && !stop && !(loaded && armed);
   assign stay     = boundary && loaded && !other_found && ready[current];
 
@@ -224,8 +237,16 @@ module tdec_engine #(
     end
   end
 
+  // The payload ends at the frame's mark. Cycle A sees this a cycle late, which
+  // at most delays the last symbols of a frame, while cycle B checks it at once.
+  logic data_end_q;
+
   assign data_end = !word_valid && strm_mark_valid[current]
                     && (rd_ptr[current] == strm_mark_ptr[current]);
+
+  always_ff @(posedge clk) begin
+    data_end_q <= data_end;
+  end
 
   tdec_engine_bits u_bits (
     .clk          (clk),
@@ -288,7 +309,7 @@ module tdec_engine #(
   logic abort_push;
   logic room_ok;
 
-  assign window_ok = ((fill >= 6'd16) && ((fill >= 6'd43) || word_valid)) || data_end;
+  assign window_ok = ((fill >= 6'd16) && ((fill >= 6'd43) || word_valid)) || data_end_q;
   assign room_ok   = table_sel[0] || ((2'(outstanding) + 2'(abort_push)) < 2'd2);
   assign a_fire    = (mcu_go || (loaded && mcu_active)) && !b_valid && !stop && window_ok
                      && table_ready[table_sel] && room_ok;

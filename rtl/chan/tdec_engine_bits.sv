@@ -108,13 +108,26 @@ module tdec_engine_bits (
   assign overrun   = step && ((6'(code_length) + 6'(size)) > fill);
   assign word_free = take && (chunk == 2'd3);
 
+  // Shift by the magnitude size with one AND-OR level per bit. The size comes
+  // from the SRAM late in cycle B, and sizes above 11 are errors.
+  logic [11:0] size_hot;
+  logic [57:0] sized;
+
+  always_comb begin
+    sized = '0;
+    for (int k = 0; k < 12; k++) begin
+      size_hot[k] = (shift_size == 4'(k));
+      sized       = sized | ({58{size_hot[k]}} & (merged << k));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state_load) begin
       window <= state_window;
       fill   <= state_fill;
       chunk  <= state_chunk;
     end else if (step || prime) begin
-      window <= merged << shift_size;
+      window <= sized;
       fill   <= fill_next;
       chunk  <= chunk + 2'(take);
     end

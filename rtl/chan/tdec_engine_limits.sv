@@ -27,6 +27,7 @@ module tdec_engine_limits (
   endfunction
 
   logic             high_present;
+  logic             high_settled;
   logic [3:0]       ready;
   logic [1:0]       unit_busy;
   logic [1:0]       unit_run;
@@ -46,12 +47,16 @@ module tdec_engine_limits (
   logic [15:0] limit_q  [4][16];
   logic [8:0]  offset_q [4][16];
 
-  // Note that word 12 has arrived
+  // Note that word 12 has arrived, and a cycle later that its counts are fetched
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       high_present <= 1'b0;
-    end else if (load && load_high) begin
-      high_present <= 1'b1;
+      high_settled <= 1'b0;
+    end else begin
+      high_settled <= high_present;
+      if (load && load_high) begin
+        high_present <= 1'b1;
+      end
     end
   end
 
@@ -59,7 +64,7 @@ module tdec_engine_limits (
   // steps 0 to 7 and table u + 2 in steps 8 to 15, starting as word 11 arrives.
   for (genvar u = 0; u < 2; u++) begin : g_unit
     assign unit_table[u] = {unit_step[u][3], 1'(u)};
-    assign unit_run[u]   = unit_busy[u] && (!unit_step[u][3] || high_present);
+    assign unit_run[u]   = unit_busy[u] && (!unit_step[u][3] || high_settled);
 
     // Fetch the counts of the next step a cycle early
     logic [3:0] step_next;
