@@ -992,7 +992,9 @@ def decode_frame(payload, context, width, height, stream):
             for block in range(4):
                 class_index = BLOCK_CLASS[block]
                 values = decode_block(reader, decoders, class_index)
-                predictors[BLOCK_COMPONENT[block]] += values[0]
+                # Keep the DC sum in 12 bits two's complement, as the engine does
+                total = (predictors[BLOCK_COMPONENT[block]] + values[0]) & 0xFFF
+                predictors[BLOCK_COMPONENT[block]] = total - 0x1000 if total & 0x800 else total
                 values[0] = predictors[BLOCK_COMPONENT[block]]
                 kept = [dequantize(values[p], entry) for p, entry in zip(KEPT_POSITIONS, context.quant[class_index])]
                 quads.append(pack_quad(kept, block, stream, mcu == 0 and block == 0))

@@ -1,0 +1,342 @@
+TDEC specification
+==================
+
+TDEC is the compressed-stream thumbnail decoder of a multiviewer gateway. It
+takes 32 intra-only DCT mezzanine streams (4:2:2, 8-bit, 1080p60, up to
+300 Mb/s each) from four packet lanes, parses every symbol, keeps the four
+lowest-frequency coefficients of each 8 x 8 block and turns them into a
+480 x 270 quarter-scale tile per stream. The tiles go to the frame store over an
+AXI4 write port, from which two 4 x 4 mosaics are built. The block is
+implemented in ASAP7 at 850 MHz. Its ports, formats and registers are given in
+the TDEC interface document. This document describes how the block works, its
+floorplan and its clocking.
+
+Structure
+---------
+
+The block has two levels. The channel partition ``tdec_chan`` is hardened once
+and placed four times (``u_chan0`` to ``u_chan3``, instance N on lane N). The top
+``tdec_top`` holds the partitions, the pixel path, the tile-line banks, the AXI
+master and the register block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Units
+     - Memories
+   * - ``tdec_chan``
+     - lane receiver, lane FIFO, packet demux, payload buffers, two entropy
+       engines with their schedulers, dequantizer, control-bus registers
+     - 4 ``fakeram_256x128`` (payload), 2 ``fakeram7_64x256`` (context)
+   * - ``tdec_top``
+     - register slices, 2 x 2 inverse transform, MCU assemblers, crossbar,
+       AXI4 write master, register port and register block
+     - 4 ``fakeram_256x64`` (tile-line banks)
+
+The number of engines per channel is the parameter ``ENGINES`` (1 to 3). Each
+engine owns four streams, so a channel serves ``4 * ENGINES`` streams with
+``2 * ENGINES`` payload buffers and ``ENGINES`` context memories, and the top
+has ``2 * ENGINES`` banks. The block is built with ``ENGINES = 2``: 8 streams a
+channel, 32 in all, and 28 SRAMs.
+
+Channel pipeline
+----------------
+
+Lane receiver
+~~~~~~~~~~~~~
+
+Ten capture flops (data, valid and start of packet) sit as one cluster at the
+lane pins on ``rx_clk``. They feed a dual-clock FIFO of 16 entries (a byte and
+its start flag) with Gray-coded pointers, after "Simulation and Synthesis
+Techniques for Asynchronous FIFO Design". The core side reads one entry a cycle
+at 850 MHz, faster than the lane writes at 625 MHz, so the FIFO stays near
+empty. Each side's reset is synchronized into the other side, and both pointers
+stay clear until both sides have left reset. The receiver ignores
+``lane_valid`` until then.
+
+Packet demux
+~~~~~~~~~~~~
+
+The demux parses the 4-byte header, checks it and decides on the whole packet
+before its first payload byte, because the lane cannot be held off. Payload
+bytes are packed into 128-bit words in one assembly register per stream, since
+no SRAM here has a write mask. A word is written when it is full and again at
+the packet's last byte. A packet's words become visible to the engine, by a
+committed write pointer, only at its last byte. A frame-end packet flushes the
+partial word, so every frame starts on a word boundary, and pushes a frame-end
+mark (the word pointer after the frame) into a queue of two per stream.
+
+Each stream has a sync flag in flops. Reset, a disable, a decode error and a
+dropped packet clear it. While it is clear the demux discards the stream's
+packets until a frame-start packet arrives while the engine has released the
+stream. That packet empties the buffer (the write pointer jumps to the
+engine's read pointer) and sets the flag. The drop rules and their order are
+those of the interface document.
+
+Payload buffers
+~~~~~~~~~~~~~~~
+
+Buffer k holds streams 2k and 2k + 1, 128 words (2 KB) each. Engine e reads
+only buffers 2e and 2e + 1. The demux writes at most one word in 16 cycles and
+wins a conflict. The engine keeps two words of prefetch, so the lost read cycle
+never stalls its loop.
+
+Stream scheduler
+~~~~~~~~~~~~~~~~
+
+Each engine serves its four streams round robin and switches only at an MCU
+boundary. After every MCU it moves to the next ready stream, or stays where no
+other stream is ready. A stream is ready when it is enabled and in sync, holds
+its segment credit or is inside a segment, and holds either 54 words or a
+pending frame-end mark. 54 words cover the worst MCU, 4 x (27 + 63 x 26) =
+6,660 bits, from any bit of its first word. Below that threshold a stream holds
+at most 53 words and a partial word, which leaves room for one 1,024-byte
+packet. A switch saves the old stream's state word and loads the new stream's
+state, quantizer and code-count words, and derives the table limits, in at most
+16 cycles.
+
+Entropy engine
+~~~~~~~~~~~~~~
+
+The context of four streams is one ``fakeram7_64x256``, 16 words a stream, with
+the layout of the interface document. At a switch the engine derives, for each
+of the four tables and each code length L, the left-justified limit (the first
+code of length L + 1, shifted to 16 bits) and the value offset, and holds all
+of them in flops, because the table changes at every block's DC and AC symbols.
+
+The decode loop takes exactly two cycles a symbol. In cycle A the 16 leading
+bits of the bit window are compared with the limits of the table chosen by the
+table-select register. The first length whose limit exceeds the window gives
+the code length and, with the value offset, the address of the symbol value,
+which is registered into the SRAM. In cycle B the SRAM word is read, the symbol
+byte is selected, the window shifts by the code length plus the magnitude size
+and is refilled from the prefetch words, and the table-select register is
+updated from EOB, the run and the block count. Magnitude extraction, DPCM and
+the keep decision for zig-zag positions 0, 1, 2 and 4 run in stages after the
+loop. The state word is saved only after the last DC of the MCU has passed
+DPCM.
+
+A switch reads the count words 11 and 12 straight into the table flops, writes
+the old stream's state word, then reads the new stream's quantizer and state
+words (the state read is skipped at a frame start). Two derivation units work
+two code lengths a cycle, so the luma tables are ready after 8 cycles and the
+chroma tables 8 cycles later, before any chroma symbol can be reached. The
+first symbol of the new stream retires 13 cycles after the switch decision.
+The state word (word 14) holds the following fields. All other bits are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 57:0
+     - bit window, next bit in bit 57
+   * - 69:64
+     - valid bits in the window (0 to 58)
+   * - 73:72
+     - next 32-bit chunk of the word at the read pointer
+   * - 91:80
+     - DC predictor of Y, 12 bits two's complement
+   * - 107:96
+     - DC predictor of Cb
+   * - 123:112
+     - DC predictor of Cr
+   * - 134:128
+     - MCU x of the next MCU
+   * - 151:144
+     - MCU y of the next MCU
+
+A word is freed once its last chunk enters the window, because the saved
+window carries its remaining bits. Payload bytes lie in a buffer word in
+arrival order from bits 7:0 upwards.
+
+A code that matches no length, a size out of range, a coefficient or ZRL past
+position 63, or a frame whose payload ends before its last MCU raises a decode
+error. The engine then sends an abort quad, drops the stream without a state
+save and leaves it to resynchronize. After the last MCU of a frame the engine
+skips to the frame-end mark. The stream format has no byte stuffing or markers.
+
+Dequantizer
+~~~~~~~~~~~
+
+One dequantizer serves both engines, round robin. It multiplies each kept
+coefficient by the quantizer entry that travelled with its block, clamps it to
+12 bits signed and sends one quad a block to the top. Backpressure stalls both
+engines. The segment credit keeps it rare.
+
+Top pipeline
+------------
+
+Each channel's quads pass a register slice at the partition pins and the 2 x 2
+inverse transform with level shift and clamp. The MCU assembler has one slot
+per engine, because the blocks of the two engines interleave, and one position
+counter per stream. When the Cr block of an MCU arrives, the assembler emits
+two 64-bit UYVY words, one for each output line. An abort quad discards the
+stream's partial MCU and partial segment and returns the stream to its frame
+start.
+
+Stream s of channel c is stored in bank s mod 4 at address
+{c, s / 4, line, word}. Each bank holds 8 streams of 32 words, one segment of
+two lines of 64 pixels each. A round-robin arbiter per bank takes the four
+channels and the AXI master's reads, and holds off an assembler that loses.
+
+When a segment is complete its two bursts are queued with addresses computed
+from the frame's own BASE and PITCH. The master writes each line as an INCR
+burst of 8 beats (4 for the last segment of a 480-pixel line), splits a burst
+at a 4 KB boundary, and returns the stream's segment credit once it has read
+both lines. A mosaic column starts at 960 bytes in a 3,840-byte line, so the
+split is needed in ordinary use.
+
+The register port's request and acknowledge cross between cfg_clk and core_clk
+by two-flop synchronizers. Address and data are held stable while the request
+is high, so they are taken without synchronizers. Context words are written
+through the channel's indirect window, a 256-bit staging register committed in
+one SRAM write.
+
+Throughput
+----------
+
+Each engine retires one symbol every two cycles, 425 Msymbols/s. A stream
+switch costs at most 16 cycles. The two figures are measured by the engines'
+PERF registers in the top-level testbench's workload run, which sustains all 32
+streams. The frame store needs 32 x 480 x 270 x 2 bytes x 60 per second, about
+500 MB/s, against 6.8 GB/s of AXI bandwidth at one beat in two cycles.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Reaches
+   * - ``core_clk``
+     - 1.176 ns
+     - chip PLL, left edge
+     - all partitions, the top's registers and banks
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 1.600 ns
+     - forwarded with each lane
+     - lane capture cluster and FIFO write side of one partition
+   * - ``cfg_clk``
+     - 10.0 ns
+     - control fabric
+     - register port front end
+   * - ``scan_clk``
+     - 10.0 ns
+     - tester
+     - every register, in the shift mode
+
+All four functional clocks are asynchronous to each other. A scan mux at the
+``core_clk`` pin and one at the ``cfg_clk`` pin select ``scan_clk`` in the shift
+mode. Each partition has its own mux on ``rx_clk``. In the shift mode
+``scan_mode`` and ``scan_en`` are held at 1 and every register shifts on
+``scan_clk``. Chains stay within one functional clock domain, so no lockup
+latch is needed. Synchronizers and reset synchronizers are not on chains.
+
+Every reset is asynchronous at its pin and is synchronized in each domain that
+it reaches, with an asynchronous assert and a release after three edges. The
+logic behind it resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset. ``scan_mode`` holds every synchronized reset released, so
+the chains shift through any reset state. A reset held for 50 ns spans at least
+5 cfg_clk, 31 rx_clk and 42 core_clk cycles, which is more than any
+synchronizer, pipeline or handshake in its reach needs.
+
+Clock budget
+~~~~~~~~~~~~
+
+The statement limits core_clk insertion to 595 ps and skew across the
+hierarchy to 100 ps, measured at the slow corner with extracted parasitics and
+5% early and late derates. The budget gives each level its share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget (SS)
+     - Partition
+     - Top
+     - Limit
+   * - core_clk insertion
+     - 230 +- 15 ps from the partition pin
+     - 260 +- 5 ps from the top pin to the partition pins
+     - 595 ps
+   * - core_clk skew
+     - 30 ps inside
+     - top sinks at 490 +- 20 ps
+     - 100 ps
+   * - rx_clk insertion
+     - 150 ps
+     - up to 250 ps for the longest lane
+     - 595 ps
+   * - rx skew and capture cluster
+     - 80 ps and 25 ps
+     -
+     - 80 ps and 25 ps
+   * - lane pin-to-D spread
+     - matched inside
+     - matched bundle, same buffers on all ten
+     - 30 ps
+
+The longest core path is 265 + 245 = 510 ps nominal, 536 ps with the late
+derate. The widest spread is that late partition sink at 536 ps against a top
+sink at 470 ps less the early derate, 447 ps, or 89 ps. The lane window is 420 ps either side of the
+edge, so lane data and its clock are routed together and their delays differ
+by much less than the window less setup, hold and uncertainty.
+
+Floorplan
+---------
+
+A partition holds 4 ``fakeram_256x128`` (16.72 x 84.0 um) and 2
+``fakeram7_64x256`` (33.25 x 46.8 um), 8,730 um2 of macros, and about 26,000
+cells, first estimated at 4,000 um2 with scan and the table flops. At 54%
+starting utilization that is 23,600 um2, a square of about 154 um. All signal
+pins are on one edge (the top edge in R0): the lane and rx pins at its right
+end, and the quad, control, reset, clock and scan pins at its left end. The lane
+cluster and FIFO sit at the right end, the demux and buffers across the middle,
+the engines beside their context memories, and the dequantizer at the left end.
+SRAM pins face the logic that uses them, and no macro is rotated by 90 degrees.
+
+The top is an L of width W = (2a + 24) / 0.6 and height H = 2b + 12 for a
+partition of a x b, about 553 x 320 um, with a notch of 0.4 W x 0.45 H at the
+upper right for the packet engine. The 24 um are the 12 um channel between the
+upper partitions and a 12 um top-level strip between ``u_chan0`` and the notch's
+vertical edge, because lane pins on that edge need the horizontal layers that a
+partition blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Content
+     - Orientation
+   * - upper row, left
+     - ``u_chan1``
+     - MX, pins face down
+   * - upper row, against the notch's vertical edge
+     - ``u_chan0``
+     - MX, pins face down
+   * - lower row, left (the L's corner)
+     - top logic: register port and clock entry on the left edge, AXI master
+       on the bottom edge, crossbar and banks between the partitions' pin ends
+     -
+   * - lower row, middle, under the notch's floor
+     - ``u_chan2``
+     - R0, pins face up
+   * - lower row, right, under the floor
+     - ``u_chan3``
+     - R0, pins face up
+
+The 12 um channel between the rows carries the pins of ``u_chan0``, ``u_chan1``
+and ``u_chan2``, lane 1 and the quads of ``u_chan3``. The lane pins are on the
+notch's inner edges in the packet engine's order: lane 0 above lane 1 on the
+vertical edge, near the corner, and lane 2 left of lane 3 on the floor, each
+above its partition's lane pins. Lanes 0, 2 and 3 reach their partitions in
+under 60 um. Lane 1 crosses about 190 um of top routing to ``u_chan1``.
+
+Partitions route M1 to M6 with their supply pins on M6. The top routes signals
+to M7 and carries power on M8 and M9. The static drop limit of 3% is split into
+1.0% in a partition and 2.0% in the top, because the drops of the two levels
+add. Each level keeps SLVT cells at or below 32%.
