@@ -1,0 +1,69 @@
+# TDEC top, scan shift mode
+
+# Times are in ps and capacitances in fF, the units of the ASAP7 libraries.
+
+# Scan clock
+# The tester drives the shift clock on core_clk too, and the pin muxes pass scan_clk to every register.
+# The partitions' views model their lane flops at the rx_clk pins, which their own muxes switch to
+# scan_clk in this mode, so scan_clk is put on the rx_clk ports as well.
+create_clock -name scan_clk -period 10000 [get_ports {scan_clk core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# Scan controls
+# Shift mode holds scan_mode and scan_en high, which selects scan_clk and the scan inputs.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The tile-line banks have a typical view only, so they get 10% either way.
+set bank_cells [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 0.90 -cell_delay $bank_cells
+set_timing_derate -late 1.10 -cell_delay $bank_cells
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set scan_outside [at_mean_arrival scan_clk]
+
+# Chain ends
+set_input_delay {*}$scan_outside -max 3000 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_outside -max 3000 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
+
+# Functional ports
+# They follow the registers or are ignored while the chains shift, but they are timed on scan_clk
+# so that no port is left open.
+set resets {core_rst_n cfg_rst_n rx_rst0_n rx_rst1_n rx_rst2_n rx_rst3_n}
+set skipped [concat scan_clk core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 scan_mode scan_en $resets]
+set functional_inputs {}
+foreach port [all_inputs] {
+  set name [get_name $port]
+  if {$name ni $skipped && ![string match scan_in* $name]} {
+    lappend functional_inputs $port
+  }
+}
+set functional_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_name $port]]} {
+    lappend functional_outputs $port
+  }
+}
+set_input_delay {*}$scan_outside -max 3000 $functional_inputs
+set_input_delay {*}$scan_outside -min 0 $functional_inputs
+set_output_delay {*}$scan_outside -max 3000 $functional_outputs
+set_output_delay {*}$scan_outside -min 0 $functional_outputs
+
+# Resets
+set reset_inputs [get_ports $resets]
+# Resets are asynchronous at their pins, so only their trees are bounded.
+set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
