@@ -1,0 +1,16 @@
+# Simulator rules
+
+SIM_BUILD := build/sim
+
+# Bench runs of one level, redone on every call
+sim_bench_stamp = sim-bench-$(1)
+
+.PHONY: sim-bench-chan sim-bench-top
+
+sim-bench-chan:
+	@echo "== tdec_chan testbench in the simulator"
+	tools/run_bench.sh designs/tdec_chan.json $(SIM_BUILD)/chan
+
+sim-bench-top:
+	@echo "== tdec_top testbench in the simulator"
+	tools/run_bench.sh design.json $(SIM_BUILD)/top
