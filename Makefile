@@ -1,0 +1,58 @@
+# TDEC build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := test
+
+include tools/tools.mk
+include tools/sim.mk
+include flow/chan/flow.mk
+include flow/top/flow.mk
+
+SIGNOFF_OUT := build/signoff
+CI_CHECKS   := lock,design,bench,mutants
+
+.PHONY: test model-test cases-check bench-chan bench-top ci ci-function-chan ci-function-top \
+  early-chan early-top
+
+# Reference model
+model-test:
+	@echo "== reference model self-tests"
+	python3 -m unittest discover -s tests/gen
+
+# Regenerate every case into the build folder and compare with the committed vectors
+cases-check:
+	@echo "== generated cases"
+	@rm -rf build/cases && mkdir -p build/cases
+	@for case in tests/cases/*/; do \
+	  name=$$(basename $$case); cp -r $$case build/cases/$$name; \
+	  python3 tests/gen/make_case.py build/cases/$$name > /dev/null || exit 1; \
+	  for file in $$case*.hex; do \
+	    sed 1d $$file | cmp -s - <(sed 1d build/cases/$$name/$$(basename $$file)) \
+	      || { echo "$$file differs from its generator's output"; exit 1; }; \
+	  done; \
+	done
+	@echo "every case equals its generator's output"
+
+# Testbenches in the simulator
+bench-chan: $(call sim_bench_stamp,chan)
+bench-top: $(call sim_bench_stamp,top)
+
+test: model-test cases-check bench-chan bench-top
+
+# Function checks of the sign-off command on each level
+ci-function-chan:
+	signoff run signoff/tdec_chan.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_chan -j 4
+
+ci-function-top:
+	signoff run signoff/tdec_top.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_top -j 4
+
+# Constraints and taps before routing
+early-chan: $(CHAN_BUILD)/place.done
+	signoff run signoff/tdec_chan.toml --early $(CHAN_PLACED)/tdec_chan.def --out $(SIGNOFF_OUT)/early_chan
+
+early-top: $(TOP_NETLIST)
+	signoff run signoff/tdec_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/early_top
+
+ci: model-test cases-check
+	$(MAKE) -j 3 --output-sync=target ci-function-chan ci-function-top chan-flow
+	$(MAKE) -j 2 --output-sync=target early-chan early-top
