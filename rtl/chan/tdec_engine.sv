@@ -71,6 +71,7 @@ module tdec_engine #(
   logic [3:0]      frame_open;
   logic [3:0]      closing;
   logic [3:0]      abort_pending;
+  logic [3:0]      error_pulse;
 
   logic            loaded;
   logic            switching;
@@ -119,7 +120,9 @@ module tdec_engine #(
   // worst-case MCU. It is stale in the cycle after the demux empties a buffer, and
   // for two cycles after a pop, so the stream is ignored until sync has been high
   // for a cycle and the popped mark has gone. A stream that loses sync is left one
-  // cycle later, which only delays its abort.
+  // cycle later, which only delays its abort. The copy of sync is cleared with
+  // the error pulse, because the channel clears its flag a cycle later and the
+  // stale copy would start the abandoned frame again once its abort has gone.
   logic [3:0] payload_ok;
   logic [3:0] enable_q;
   logic [3:0] sync_q;
@@ -144,7 +147,7 @@ module tdec_engine #(
       pop_hold   <= '0;
     end else begin
       enable_q <= strm_enable;
-      sync_q   <= strm_sync;
+      sync_q   <= strm_sync & ~error_pulse;
       lost_q   <= lost;
       pop_hold <= mark_pop;
       for (int j = 0; j < 4; j++) begin
@@ -677,7 +680,6 @@ module tdec_engine #(
   end
 
   // Stream flags and read pointers
-  logic [3:0] error_pulse;
   logic [3:0] done_pulse;
   logic [3:0] here;
 
