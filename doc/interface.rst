@@ -174,7 +174,9 @@ A quad carries the four kept coefficients of one block after dequantization.
        are zero
 
 Blocks of one MCU leave an engine in the order Y0, Y1, Cb, Cr with no block of
-another stream of that engine between them. Blocks of the two engines
+another stream of that engine between them. An abort quad is not a block in
+this sense and may come between the blocks of another stream's MCU. STREAM_STATUS may show the abandoned words in use until the next
+accepted frame start empties the buffer. Blocks of the two engines
 interleave. A transfer takes place in a cycle with ``quad_valid`` and
 ``quad_ready`` both high. ``quad_valid`` and ``quad_data`` stay stable until
 then.
@@ -233,7 +235,9 @@ The demux handles each packet as follows, in this order.
 #. A header with a stream number of STREAMS or more, a nonzero reserved bit or
    a length outside 1 to 1,024 is malformed. The packet is dropped and counted
    in LANE_BAD. No stream changes.
-#. A packet for a disabled stream is dropped without a count.
+#. A packet for a disabled stream is dropped without a count. The enable is
+   taken at the header, and a disable during a packet that was taken clears
+   the sync flag as below.
 #. A packet that a ``sop`` or a reset cuts short is dropped, counted in
    LANE_CUT, and clears the stream's sync flag. A packet cut inside its
    header is counted and changes no stream.
@@ -257,7 +261,8 @@ abandons that frame at once without saving state, sends an abort quad and
 releases the stream. The data left in the buffer, complete frames included, is
 discarded when the next frame start is accepted. A stream is busy while its
 frame is open or its abort quad has not yet been sent, and not after its last
-MCU.
+MCU. STREAM_STATUS may show the abandoned words in use until the next
+accepted frame start empties the buffer.
 
 Pacing
 ~~~~~~
@@ -299,7 +304,8 @@ last MCU, padded with ones to a byte.
 The engine raises a decode error for a code that matches no code of the table,
 a DC size above 11, an AC size above 10 or 0x?0 other than 0x00 and 0xF0, a
 coefficient or ZRL past position 63, and a frame whose payload ends before its
-last MCU. On an error the stream's sync flag clears, the error is counted and
+last MCU. STREAM_STATUS may show the abandoned words in use until the next
+accepted frame start empties the buffer. On an error the stream's sync flag clears, the error is counted and
 an abort quad is sent. Payload after the last MCU, up to the frame end, is
 skipped.
 
@@ -448,7 +454,8 @@ Channel register map (word index w in the window):
    * - 0x00 + s
      - STREAM_CFG[s]
      - RO
-     - the channel's copy of CFG[g]
+     - the channel's copy of CFG[g], written by the top over the control bus
+       with the same rule for W and H
    * - 0x08 + s
      - STREAM_STATUS[s]
      - RO
@@ -494,12 +501,14 @@ Channel register map (word index w in the window):
      - RW
      - bits 32i + 31 to 32i of the staging register
 
-A commit is refused, and leaves the context unchanged, while the stream is
-enabled or busy. Neither a commit nor a refusal changes the staging register.
+A CTX_CMD write is acknowledged only once its access is done, so the busy bit
+reads 0 to the host. A commit is refused, and leaves the context unchanged,
+while the stream is enabled or busy. Neither a commit nor a refusal changes the staging register.
  A load is always performed; the state word of an active
 stream may be stale.
 
-PERF counts, for each engine, the largest number of cycles between two symbols
+PERF counts, for each engine, the largest number of cycles from the retiring of
+one symbol to the retiring of the next (2 at one symbol every two cycles)
 that it retires from one stream while that stream's payload is available and
 its blocks are accepted, and the largest number of cycles in which it retires
 nothing because of a stream switch.
@@ -558,5 +567,8 @@ domain that it reaches. Hold each one low for at least 50 ns.
    * - ``cfg_rst_n``
      - Clears the register port's front end. Registers keep their values.
 
-A lane is taken up again at the first ``sop`` after both its reset and the core
-reset have ended, at most 8 ``rx_clk`` cycles after the later of the two.
+A lane is taken up again at most 8 ``rx_clk`` cycles after the later of its
+reset and the core reset ends. A packet whose ``sop`` comes within those 8
+cycles is either taken whole or dropped whole, and every packet that starts
+later is taken. A packet cut by a core reset is not counted, because the core
+reset clears the counters.
