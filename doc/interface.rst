@@ -175,8 +175,7 @@ A quad carries the four kept coefficients of one block after dequantization.
 
 Blocks of one MCU leave an engine in the order Y0, Y1, Cb, Cr with no block of
 another stream of that engine between them. An abort quad is not a block in
-this sense and may come between the blocks of another stream's MCU. STREAM_STATUS may show the abandoned words in use until the next
-accepted frame start empties the buffer. Blocks of the two engines
+this sense and may come between the blocks of another stream's MCU. Blocks of the two engines
 interleave. A transfer takes place in a cycle with ``quad_valid`` and
 ``quad_ready`` both high. ``quad_valid`` and ``quad_data`` stay stable until
 then.
@@ -304,8 +303,7 @@ last MCU, padded with ones to a byte.
 The engine raises a decode error for a code that matches no code of the table,
 a DC size above 11, an AC size above 10 or 0x?0 other than 0x00 and 0xF0, a
 coefficient or ZRL past position 63, and a frame whose payload ends before its
-last MCU. STREAM_STATUS may show the abandoned words in use until the next
-accepted frame start empties the buffer. On an error the stream's sync flag clears, the error is counted and
+last MCU. On an error the stream's sync flag clears, the error is counted and
 an abort quad is sent. Payload after the last MCU, up to the frame end, is
 skipped.
 
