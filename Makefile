@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/sim.mk
+include checks/checks.mk
 include flow/chan/flow.mk
 include flow/top/flow.mk
 
