@@ -54,10 +54,11 @@ set_input_delay {*}$core_outside -max 470 [get_ports {scan_in[0]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$core_outside -max 470 [get_ports {scan_out[0]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0]}]
-set_input_delay -clock rx_clk -max 640 [get_ports {scan_in[1]}]
-set_input_delay -clock rx_clk -min 0 [get_ports {scan_in[1]}]
-set_output_delay -clock rx_clk -max 640 [get_ports {scan_out[1]}]
-set_output_delay -clock rx_clk -min 0 [get_ports {scan_out[1]}]
+set rx_outside [at_mean_arrival rx_clk]
+set_input_delay {*}$rx_outside -max 640 [get_ports {scan_in[1]}]
+set_input_delay {*}$rx_outside -min 0 [get_ports {scan_in[1]}]
+set_output_delay {*}$rx_outside -max 640 [get_ports {scan_out[1]}]
+set_output_delay {*}$rx_outside -min 0 [get_ports {scan_out[1]}]
 
 # Asynchronous and static inputs
 # The resets are synchronized in every domain, and scan_mode and scan_en stay low in functional

@@ -48,3 +48,19 @@ set_output_delay {*}$shift_outside -min 0 $shift_outputs
 set reset_inputs [get_ports {core_rst_n rx_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+
+# Lane FIFO crossings
+# While the chains shift, the write side and the core side share scan_clk, but the synchronizers
+# are on no chain and what they catch is never shifted out, so each crossing keeps the bound of
+# the functional mode and no hold check.
+set to_core [get_cells {u_lane_fifo.u_wr_gray_sync.stage[0]* u_lane_fifo.u_lane_up_sync.stage[0]*}]
+set to_lane [get_cells {u_lane_fifo.u_rd_gray_sync.stage[0]* u_lane_fifo.u_core_up_sync.stage[0]*}]
+set_max_delay 1000 -ignore_clock_latency -to [concat $to_core $to_lane]
+set_false_path -hold -to [concat $to_core $to_lane]
+
+# The FIFO words reach the read register only through its D pin, which shift mode does not
+# select, so that crossing too keeps its bound and no hold check.
+set fifo_words [get_cells {u_lane_fifo.mem[*]*}]
+set read_words [get_cells {u_lane_fifo.rd_data[*]*}]
+set_max_delay 1000 -ignore_clock_latency -from $fifo_words -to $read_words
+set_false_path -hold -from $fifo_words -to $read_words

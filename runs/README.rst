@@ -39,5 +39,41 @@ dash means the stage did not produce the figure.
      - \-
      - \-
      - \-
+   * - chan-route-1
+     - work tree
+     - tdec_chan
+     - routed, whole sign-off
+     - +0.081
+     - 0
+     - -0.022
+     - 184
+     - 0
+     - 5,657
+   * - chan-route-2
+     - work tree
+     - tdec_chan
+     - routed, whole sign-off
+     - +0.089
+     - 0
+     - -0.005
+     - 147
+     - 0
+     - 5,655
+   * - chan-route-3
+     - work tree
+     - tdec_chan
+     - routed, whole sign-off
+     - +0.115
+     - 0
+     - +0.009
+     - 233
+     - 0
+     - 5,937
 
-The trial is recorded in `trial.rst <trial.rst>`_.
+The trial is recorded in `trial.rst <trial.rst>`_. The channel's routed runs are
+recorded in `chan_signoff_1.rst <chan_signoff_1.rst>`_, `chan_signoff_2.rst
+<chan_signoff_2.rst>`_ and `chan_signoff_3.rst <chan_signoff_3.rst>`_, and its clock tree in
+`chan_clock_tree.rst <chan_clock_tree.rst>`_. For these rows, hold is the worst over both
+modes at SS and FF, overflow is in tracks after the repair at global route (every edge over
+its adjusted capacity still had free tracks), and the run was made on an uncommitted work
+tree.

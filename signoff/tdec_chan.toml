@@ -4,7 +4,7 @@ design = "designs/tdec_chan.json"
 
 [files]
 synth = "build/chan_flow/synth/tdec_chan.v"
-def = "build/chan_flow/placed/tdec_chan.def"
+def = "build/chan_flow/final/tdec_chan.def"
 gds = "build/chan_flow/final/tdec_chan.gds"
 
 [[macro]]

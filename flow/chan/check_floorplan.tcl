@@ -4,6 +4,7 @@
 set util_range {52.0 60.0}
 set halo 2.0
 set short_row 14.0
+set row_height 0.27
 set pin_clearance 10.0
 set signal_pin_layer M5
 set supply_pin_layer M6
@@ -95,12 +96,13 @@ foreach inst $macros {
   }
   lassign [dict get $boxes $name] x0 y0 x1 y1
 
-  # A gap to the core edge is either none or long enough for rows with taps
+  # A gap to the core edge is either too thin for a row or long enough for rows with taps
+  # Macros sit up to one M4 pitch off the core edge, so that their pins lie on tracks.
   foreach {side gap} [list left [expr {$x0 - $core_x0}] bottom [expr {$y0 - $core_y0}] \
                            right [expr {$core_x1 - $x1}] top [expr {$core_y1 - $y1}]] {
     if {$gap < -0.001} {
       fail "$name lies outside the core on its $side"
-    } elseif {$gap > 0.005 && $gap < $short_row} {
+    } elseif {$gap >= $row_height && $gap < $short_row} {
       fail [format "%s leaves %.2f um of short rows on its %s" $name $gap $side]
     }
   }

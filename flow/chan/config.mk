@@ -46,3 +46,6 @@ export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT       = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(CHAN_FLOW)/dont_use.tcl
+
+# Clock tree, routing and finishing
+include $(CHAN_FLOW)/route.mk

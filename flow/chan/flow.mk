@@ -1,4 +1,4 @@
-# tdec_chan flow through placement
+# tdec_chan flow
 
 CHAN_BUILD    := build/chan_flow
 CHAN_CONFIG   := flow/chan/config.mk
@@ -22,7 +22,8 @@ CHAN_LAYOUT_HOOKS := $(CHAN_CONFIG) flow/chan/dont_use.tcl flow/chan/macros.tcl 
   flow/chan/pdn.tcl flow/chan/scan_swap.tcl
 CHAN_PLACE_HOOKS  := $(CHAN_CONFIG) flow/chan/scan_stitch.tcl flow/chan/export.tcl
 
-.PHONY: chan-synth chan-floorplan chan-place chan-check-floorplan chan-equiv chan-flow chan-stamps
+.PHONY: chan-synth chan-floorplan chan-place chan-check-floorplan chan-equiv chan-flow chan-stamps \
+  chan-cts chan-grt chan-route chan-final chan-views chan-picture chan-signoff chan-slack
 
 # Write a content stamp, touching it only when the content changes
 define chan_stamp
@@ -98,3 +99,95 @@ $(CHAN_BUILD)/equiv.done: $(CHAN_BUILD)/equiv.key
 	@touch $@
 
 chan-flow: chan-check-floorplan chan-equiv
+
+# Clock tree, routing and hand-off, each from the saved database of the stage before
+CHAN_FINAL    := $(CHAN_BUILD)/final
+CHAN_VIEWS    := $(CHAN_BUILD)/views
+CHAN_LAYOUT_WORDS = DONT_USE_CELLS="$(CHAN_DONT_USE)"
+
+$(CHAN_BUILD)/cts.key: chan-stamps $(CHAN_BUILD)/place.done
+	$(call chan_stamp,$(CHAN_THREADS),$(CHAN_BUILD)/place.key flow/chan/route.mk $(TOOLS_DIR)/chan_layout.mk \
+	  flow/chan/cts_pre.tcl flow/chan/cts_post.tcl)
+
+$(CHAN_BUILD)/grt.key: chan-stamps $(CHAN_BUILD)/cts.done
+	$(call chan_stamp,$(CHAN_THREADS),$(CHAN_BUILD)/cts.key flow/chan/route.mk)
+
+$(CHAN_BUILD)/route.key: chan-stamps $(CHAN_BUILD)/grt.done
+	$(call chan_stamp,$(CHAN_THREADS),$(CHAN_BUILD)/grt.key)
+
+$(CHAN_BUILD)/final.key: chan-stamps $(CHAN_BUILD)/route.done
+	$(call chan_stamp,,$(CHAN_BUILD)/route.key flow/chan/final.tcl)
+
+$(CHAN_BUILD)/views.key: chan-stamps $(CHAN_BUILD)/final.done
+	$(call chan_stamp,$(TOOL_VERSIONS),$(CHAN_BUILD)/final.key $(CHAN_SDC) flow/chan/views.tcl)
+
+# Clock tree, with the SDC read again against it and timing repaired at both corners
+chan-cts: $(CHAN_BUILD)/cts.done
+
+$(CHAN_BUILD)/cts.done: $(CHAN_BUILD)/cts.key
+	@echo "== tdec_chan clock tree"
+	cp $(CHAN_RESULTS)/3_6_place_repair_timing.odb $(CHAN_RESULTS)/3_place.odb
+	$(call layout,$(CHAN_CONFIG),$(CHAN_BUILD),$(CHAN_THREADS),$(CHAN_LAYOUT_WORDS) do-cts)
+	CHAN_DB=$(CHAN_RESULTS)/4_cts.odb CHAN_STAGE=cts CHAN_REPORTS=$(CHAN_REPORTS) \
+	  $(call layout_script,flow/chan/clock_report.tcl,$(CHAN_THREADS))
+	@touch $@
+
+# Global route, with repair on its parasitics
+chan-grt: $(CHAN_BUILD)/grt.done
+
+$(CHAN_BUILD)/grt.done: $(CHAN_BUILD)/grt.key
+	@echo "== tdec_chan global route"
+	$(call layout,$(CHAN_CONFIG),$(CHAN_BUILD),$(CHAN_THREADS),$(CHAN_LAYOUT_WORDS) do-grt)
+	@grep -E "overflow|Total wirelength" $(CHAN_BUILD)/logs/asap7/tdec_chan/base/5_1_grt.log | tail -4
+	@touch $@
+
+# Detailed route on M1 to M6 and filler cells
+chan-route: $(CHAN_BUILD)/route.done
+
+$(CHAN_BUILD)/route.done: $(CHAN_BUILD)/route.key
+	@echo "== tdec_chan detailed route"
+	$(call layout,$(CHAN_CONFIG),$(CHAN_BUILD),$(CHAN_THREADS),$(CHAN_LAYOUT_WORDS) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@touch $@
+
+# Final database, DEF, netlist and GDS
+chan-final: $(CHAN_BUILD)/final.done
+
+$(CHAN_BUILD)/final.done: $(CHAN_BUILD)/final.key
+	@echo "== tdec_chan final database and GDS"
+	$(call layout,$(CHAN_CONFIG),$(CHAN_BUILD),$(CHAN_THREADS),$(CHAN_LAYOUT_WORDS) \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	@mkdir -p $(CHAN_FINAL)
+	CHAN_DB=$(CHAN_RESULTS)/6_final.odb CHAN_OUT=$(CHAN_FINAL) CHAN_REPORTS=$(CHAN_REPORTS) \
+	  $(call layout_script,flow/chan/final.tcl,$(CHAN_THREADS))
+	cp $(CHAN_RESULTS)/6_final.gds $(CHAN_FINAL)/tdec_chan.gds
+	CHAN_DB=$(CHAN_RESULTS)/6_final.odb CHAN_STAGE=final CHAN_REPORTS=$(CHAN_REPORTS) \
+	  $(call layout_script,flow/chan/clock_report.tcl,$(CHAN_THREADS))
+	@touch $@
+
+# Hand-off views for the top, one session a corner
+chan-views: $(CHAN_BUILD)/views.done
+
+$(CHAN_BUILD)/views.done: $(CHAN_BUILD)/views.key
+	@echo "== tdec_chan views"
+	@mkdir -p $(CHAN_VIEWS)
+	grep -v set_driving_cell $(CHAN_SDC) > $(CHAN_VIEWS)/tdec_chan.view.sdc
+	for corner in SS TT FF; do \
+	  CHAN_DB=$(CHAN_RESULTS)/6_final.odb CHAN_CORNER=$$corner CHAN_VIEW_SDC=$(CHAN_VIEWS)/tdec_chan.view.sdc \
+	    CHAN_OUT=$(CHAN_VIEWS) $(call layout_script,flow/chan/views.tcl,$(CHAN_THREADS)) \
+	    > $(CHAN_BUILD)/views_$$corner.log 2>&1 || { tail -20 $(CHAN_BUILD)/views_$$corner.log; exit 1; }; \
+	  echo "$$corner views written"; \
+	done
+	@touch $@
+
+# Layout picture
+chan-picture: $(CHAN_BUILD)/final.done
+	QT_QPA_PLATFORM=offscreen CHAN_DEF=$(CHAN_FINAL)/tdec_chan.def openroad -exit -no_init flow/chan/picture.tcl
+
+# Sign-off, the whole run
+chan-signoff: $(CHAN_BUILD)/final.done
+	signoff run signoff/tdec_chan.toml --out build/signoff/tdec_chan -j 8
+
+# Sign-off of timing and electrical rules alone, between layouts
+chan-slack: $(CHAN_BUILD)/final.done
+	signoff run signoff/tdec_chan.toml --only slack,electrical,clocks --out build/signoff/tdec_chan_slack -j 4

@@ -55,18 +55,21 @@ set buffer2_x [on_grid [expr {$buffer1_x + $buffer_width + $gap}]]
 # Engine e reads buffers 2e and 2e+1 and context e. The SRAM pins sit on the left edge, so
 # MY turns them to the right, and both columns face their pins into the engine channels.
 
+# place_macro moves each macro up to one M4 pitch, so that its pins lie on their tracks. Placed
+# exactly at the core edge, the pins fall between tracks and the router finds no access to them.
+
 # Place engine 0's column at the left core corner
-place_macro -macro_name [[lindex $contexts 0] getName] -location [list $core_x0 $core_y0] -orientation MY -exact
-place_macro -macro_name [[lindex $buffers 0] getName] -location [list $core_x0 $stacked_y] -orientation MY -exact
+place_macro -macro_name [[lindex $contexts 0] getName] -location [list $core_x0 $core_y0] -orientation MY
+place_macro -macro_name [[lindex $buffers 0] getName] -location [list $core_x0 $stacked_y] -orientation MY
 
 # Place the middle pair back to back on the bottom edge
-place_macro -macro_name [[lindex $buffers 1] getName] -location [list $buffer1_x $core_y0] -orientation R0 -exact
-place_macro -macro_name [[lindex $buffers 2] getName] -location [list $buffer2_x $core_y0] -orientation MY -exact
+place_macro -macro_name [[lindex $buffers 1] getName] -location [list $buffer1_x $core_y0] -orientation R0
+place_macro -macro_name [[lindex $buffers 2] getName] -location [list $buffer2_x $core_y0] -orientation MY
 
 # Place engine 1's column at the right core corner
 # These stay off the site grid, since a gap of a few nm to the core edge would leave slivers of rows.
-place_macro -macro_name [[lindex $contexts 1] getName] -location [list [expr {$core_x1 - $context_width}] $core_y0] -orientation R0 -exact
-place_macro -macro_name [[lindex $buffers 3] getName] -location [list [expr {$core_x1 - $buffer_width}] $stacked_y] -orientation R0 -exact
+place_macro -macro_name [[lindex $contexts 1] getName] -location [list [expr {$core_x1 - $context_width}] $core_y0] -orientation R0
+place_macro -macro_name [[lindex $buffers 3] getName] -location [list [expr {$core_x1 - $buffer_width}] $stacked_y] -orientation R0
 
 # Fix the macros
 foreach inst [concat $buffers $contexts] {
