@@ -53,10 +53,10 @@
       "+test=context",
       "+test=resets",
       "+test=reset_min +seed=1",
-      "+test=reset_min +seed=2",
       "+test=reset_sweep",
       "+test=backpressure +seed=3",
-      "+test=backpressure_errors +seed=4"
+      "+test=backpressure_errors +seed=4",
+      "+test=header_cut"
     ]
   },
   "spec": "doc/plan.rst",

@@ -651,6 +651,14 @@ module tdec_chan_tb;
       if (data[7:0] == 0 || data[23:16] == 0) begin
         fail($sformatf("PERF[%0d] has counted nothing after decoding: 0x%08h", e, data));
       end
+
+      // Expect the two-cycle loop, and a switch no shorter than the eight cycles of the luma limits and at most 16
+      if (data[7:0] != 8'd2) begin
+        fail($sformatf("PERF[%0d] gives a symbol interval of %0d cycles, expected 2", e, data[7:0]));
+      end
+      if (data[23:16] < 8'd8 || data[23:16] > 8'd16) begin
+        fail($sformatf("PERF[%0d] gives a switch time of %0d cycles, expected 8 to 16", e, data[23:16]));
+      end
       symbol_max = (int'(data[7:0]) > symbol_max) ? int'(data[7:0]) : symbol_max;
       switch_max = (int'(data[23:16]) > switch_max) ? int'(data[23:16]) : switch_max;
     end
@@ -758,6 +766,176 @@ module tdec_chan_tb;
     for (int e = 0; e < ENGINES; e++) begin
       $display("engine %0d switched streams %0d times", e, u_quads.stream_switches[e]);
     end
+    run_plain("chan_runs", 100000);
+    send_invalid_code(1);
+    send_invalid_code(6);
+    send_long_codes(3);
+    send_long_codes(4);
+    wait_done(20000, 400);
+    check_all();
+  endtask
+
+  // Load a disabled stream with DC tables of one code at each length from 1 to 11 bits and one of 15 bits,
+  // and AC tables that hold EOB alone, then decode a frame of two MCUs that uses the long codes
+  task automatic send_long_codes(input int s);
+    int dc_length [8] = '{15, 11, 3, 15, 1, 7, 15, 9};
+    int magnitude [8] = '{0, 'h5A3, 'h2, 0, 1, 0, 0, 'h100};
+    logic [255:0] words [14];
+    logic [7:0] list [352];
+    logic refused;
+    logic bits [$];
+    logic [7:0] data;
+    logic [15:0] packet [$];
+    logic [55:0] quads [$];
+    logic [55:0] quad;
+    int predictor [3];
+    int component;
+    int size;
+    int value;
+    int code;
+    int product;
+
+    // Fill the symbol list, the counts and the quantizer word (1 for luma, 2 for chroma)
+    foreach (list[i]) begin
+      list[i] = 8'h00;
+    end
+    for (int t = 0; t < 2; t++) begin
+      for (int i = 0; i < 11; i++) begin
+        list[(t == 0 ? 0 : 174) + i] = 8'(i + 1);
+      end
+    end
+    foreach (words[w]) begin
+      words[w] = '0;
+    end
+    for (int w = 0; w < 11; w++) begin
+      for (int b = 0; b < 32; b++) begin
+        words[w][8 * b +: 8] = list[32 * w + b];
+      end
+    end
+    for (int half = 0; half < 2; half++) begin
+      for (int length = 1; length <= 11; length++) begin
+        words[11 + half][8 * (length - 1) +: 8] = 8'd1;
+      end
+      words[11 + half][8 * 14 +: 8] = 8'd1;
+      words[11 + half][8 * 16 +: 8] = 8'd1;
+    end
+    words[13][63:0] = 64'h0202_0202_0101_0101;
+    for (int w = 0; w < 14; w++) begin
+      context_commit(s, w, words[w], refused);
+      if (refused) begin
+        fail($sformatf("commit of word %0d of disabled stream %0d refused", w, s));
+      end
+    end
+    csr_write(STREAM_CFG + 6'(s), 32'h0001_0201);
+
+    // Code each block as its DC code, the magnitude and EOB, and work out its quad. A code of L bits up to 11 is
+    // L - 1 ones and a zero with DC size L, and the 15-bit code, which follows 11111111110, has size 0.
+    predictor = '{0, 0, 0};
+    for (int b = 0; b < 8; b++) begin
+      code = (dc_length[b] == 15) ? 'h7FF0 : (1 << dc_length[b]) - 2;
+      size = (dc_length[b] == 15) ? 0 : dc_length[b];
+      for (int i = dc_length[b] - 1; i >= 0; i--) begin
+        bits.push_back(code[i]);
+      end
+      for (int i = size - 1; i >= 0; i--) begin
+        bits.push_back(magnitude[b][i]);
+      end
+      bits.push_back(1'b0);
+      value = (size == 0) ? 0 : magnitude[b][size - 1] ? magnitude[b] : magnitude[b] - (1 << size) + 1;
+      component = (b % 4 == 3) ? 2 : (b % 4 == 2) ? 1 : 0;
+      predictor[component] = int'($signed(12'(predictor[component] + value)));
+      product = predictor[component] * ((component == 0) ? 1 : 2);
+      product = (product > 2047) ? 2047 : (product < -2048) ? -2048 : product;
+      quad = {1'b0, 1'(b == 0), 4'(s), 2'(b % 4), 36'h0, 12'(product)};
+      quads.push_back(quad);
+    end
+
+    // Pack the bits into one packet, padded with ones
+    while (bits.size() % 8 != 0) begin
+      bits.push_back(1'b1);
+    end
+    packet = {16'h0300 | 16'(s), 16'h0203, 16'h0200, 16'h0200 | 16'(bits.size() / 8)};
+    for (int i = 0; i < bits.size(); i += 8) begin
+      for (int j = 0; j < 8; j++) begin
+        data[7 - j] = bits[i + j];
+      end
+      packet.push_back(16'h0200 | 16'(data));
+    end
+    u_lane.insert(packet, 1'b0);
+    u_lane.wait_inserted();
+    $display("%0.1f ns: stream %0d sent a frame with 11-bit and 15-bit DC codes", $realtime, s);
+    expect_frame(s, quads);
+    expected_frames[s]++;
+    expected_sync[s] = 1'b1;
+  endtask
+
+  // Append one frame of expected quads to a stream
+  task automatic expect_frame(input int s, input logic [55:0] quads [$]);
+    frame_first[s].push_back(expected[s].size());
+    frame_length[s].push_back(quads.size());
+    frame_mode[s].push_back(EXACT);
+    frame_seen[s].push_back(0);
+    foreach (quads[i]) begin
+      expected[s].push_back(quads[i]);
+    end
+  endtask
+
+  // Start a frame with the first code past the DC table, which lies below the AC table's limit at 15 bits, so
+  // that only a lookup in the DC table's own limits finds it invalid. Then send the last frame again.
+  task automatic send_invalid_code(input int s);
+    logic [255:0] counts;
+    logic [16:0] dc_limit;
+    logic [16:0] ac_limit;
+    logic [15:0] words [$];
+    logic [15:0] copy [$];
+    logic [55:0] abort [$];
+    logic [55:0] again [$];
+    int last;
+    counts = context_shadow[s][11];
+    dc_limit = '0;
+    ac_limit = '0;
+    for (int length = 1; length <= 16; length++) begin
+      dc_limit = (dc_limit << 1) + 17'(counts[8 * (length - 1) +: 8]);
+      if (length <= 15) begin
+        ac_limit = (ac_limit << 1) + 17'(counts[128 + 8 * (length - 1) +: 8]);
+      end
+    end
+    if (dc_limit >= 17'h0FFFF || dc_limit[16:1] >= ac_limit) begin
+      fail($sformatf("stream %0d: its tables leave no invalid DC code below the AC limit (0x%05h, 0x%05h)", s,
+                     dc_limit, ac_limit));
+      return;
+    end
+
+    // One packet with the invalid code, then room for the abort before the frame is sent again
+    words = {16'h0300 | 16'(s), 16'h0203, 16'h0200, 16'h0210, 16'h0200 | 16'(dc_limit[15:8]),
+             16'h0200 | 16'(dc_limit[7:0])};
+    for (int i = 0; i < 14; i++) begin
+      words.push_back(16'h0200);
+    end
+    for (int i = 0; i < 150; i++) begin
+      words.push_back(16'h0000);
+    end
+    last = frame_length[s].size() - 1;
+    foreach (u_lane.packet_start[k]) begin
+      if (u_lane.packet_stream[k] == s && u_lane.packet_frame[k] == last) begin
+        copy = u_lane.packet_words(k);
+        foreach (copy[j]) begin
+          words.push_back(copy[j]);
+        end
+      end
+    end
+    u_lane.insert(words, 1'b0);
+    u_lane.wait_inserted();
+    $display("%0.1f ns: stream %0d sent the DC code 0x%04h and frame %0d again", $realtime, s, dc_limit[15:0], last);
+
+    abort.push_back(abort_quad(s));
+    expect_frame(s, abort);
+    for (int i = 0; i < frame_length[s][last]; i++) begin
+      again.push_back(expected[s][frame_first[s][last] + i]);
+    end
+    expect_frame(s, again);
+    expected_errors[s]++;
+    expected_frames[s]++;
   endtask
 
   task automatic test_errors();
@@ -794,14 +972,16 @@ module tdec_chan_tb;
     end
   endtask
 
-  // Dropped packets and malformed headers from the case; a late enable and a disable in mid-frame
+  // Dropped packets and malformed headers from the case, a late enable and a disable in mid-frame, then the
+  // disables of the segment case
   task automatic test_drops();
     int first3;
     power_up();
     start_case("chan_drops");
 
-    // Hold stream 3 disabled until its first frame is under way
+    // Hold stream 3 disabled until its first frame is under way, and cut one of its packets, which must not count
     csr_write(STREAM_CFG + 6'd3, cfg_shadow[3] & ~32'h1);
+    u_lane.insert({16'h0303, 16'h0201, 16'h0200, 16'h0220, 16'h02A5, 16'h025A}, 1'b0);
     frame_mode[3][0] = SKIP;
     first3 = u_lane.find_packet(3, 0);
     if (first3 < 0 || u_lane.find_packet(3, 1) < 0 || u_lane.packet_frame[u_lane.find_packet(3, 1)] != 0) begin
@@ -827,6 +1007,233 @@ module tdec_chan_tb;
     join
     $display("%0.1f ns: lane done", $realtime);
     wait_done(200000, 400);
+    check_all();
+    test_segment();
+    test_disable_flat();
+  endtask
+
+  // Wait until a stream's last quad is an abort quad
+  task automatic wait_abort(input int s, input int limit);
+    int cycles;
+    cycles = 0;
+    while (cycles < limit && (u_quads.received[s].size() == 0 || u_quads.received[s][$] !== abort_quad(s))) begin
+      core_cycles(1);
+      cycles++;
+    end
+    if (cycles == limit) begin
+      fail($sformatf("stream %0d: no abort quad within %0d cycles", s, limit));
+    end
+  endtask
+
+  // Disable stream 7 in mid-frame while the quad port stalls, then streams 5 and 6 while they wait for the
+  // credit of their second MCU row
+  task automatic test_segment();
+    int held [2] = '{5, 6};
+    int first_pass;
+    int s;
+    logic [31:0] data;
+    logic [15:0] later [$];
+    logic [15:0] copy [$];
+    power_up();
+    start_case("chan_segment");
+    for (int i = 0; i < STREAMS; i++) begin
+      if (status_file[i] !== '1) begin
+        expected_sync[i] = status_file[i][0];
+      end
+    end
+    frame_mode[7][0] = CUT;
+    foreach (held[i]) begin
+      frame_mode[held[i]][0] = CUT;
+      u_quads.credit_hold[held[i]] = 1'b1;
+    end
+
+    // Send only frame 0 of each stream at first, and keep the later frames for the end
+    first_pass = 0;
+    foreach (u_lane.packet_start[k]) begin
+      if (u_lane.packet_frame[k] == 0) begin
+        first_pass = u_lane.packet_stop[k];
+      end else if (u_lane.packet_frame[k] > 0) begin
+        u_lane.packet_omitted[k] = 1'b1;
+        copy = u_lane.packet_words(k);
+        foreach (copy[j]) begin
+          later.push_back(copy[j]);
+        end
+      end
+    end
+    u_lane.play_to(first_pass);
+    $display("%0.1f ns: frame 0 of every stream sent", $realtime);
+
+    // Stall the quad port while stream 7 decodes, until the dequantizer and the engine's block queue are full,
+    // and disable the stream during the stall
+    wait_quads(7, 16, 40000);
+    u_quads.ready_percent = 0;
+    core_cycles(1500);
+    csr_write(STREAM_CFG + 6'd7, cfg_shadow[7] & ~32'h1);
+    core_cycles(200);
+    u_quads.ready_percent = 100;
+    wait_abort(7, 2000);
+    csr_write(STREAM_CFG + 6'd7, cfg_shadow[7] | 32'h1);
+    $display("%0.1f ns: stream 7 disabled after %0d quads and enabled again", $realtime,
+             u_quads.received[7].size() - 1);
+
+    // Expect the first MCU row of streams 5 and 6, then a wait for the credit with the frame still open
+    foreach (held[i]) begin
+      s = held[i];
+      if (u_quads.received[s].size() != 8) begin
+        fail($sformatf("stream %0d: %0d quads without the credit of its second row, expected 8", s,
+                       u_quads.received[s].size()));
+      end
+      csr_read(STREAM_STATUS + 6'(s), data);
+      if (data[2:0] != 3'b111) begin
+        fail($sformatf("STREAM_STATUS[%0d] reads 0x%08h while waiting for a credit, expected sync, busy and open",
+                       s, data));
+      end
+
+      // Disable the stream at the segment boundary and enable it again after its abort quad
+      csr_write(STREAM_CFG + 6'(s), cfg_shadow[s] & ~32'h1);
+      wait_quads(s, 9, 2000);
+      csr_read(STREAM_STATUS + 6'(s), data);
+      if (data[2:0] != 3'b000) begin
+        fail($sformatf("STREAM_STATUS[%0d] reads 0x%08h after the abort, expected idle and out of sync", s, data));
+      end
+      csr_write(STREAM_CFG + 6'(s), cfg_shadow[s] | 32'h1);
+      $display("%0.1f ns: stream %0d disabled at a segment boundary and enabled again", $realtime, s);
+    end
+
+    // Frame 1 must wait, because an abort at a segment boundary does not give the credit back
+    u_lane.insert(later, 1'b0);
+    u_lane.wait_inserted();
+    $display("%0.1f ns: later frames sent", $realtime);
+    core_cycles(2000);
+    foreach (held[i]) begin
+      s = held[i];
+      if (u_quads.received[s].size() != 9) begin
+        fail($sformatf("stream %0d started frame 1 before the credit of frame 0 returned", s));
+      end
+      csr_read(STREAM_STATUS + 6'(s), data);
+      if (data[2:0] != 3'b001) begin
+        fail($sformatf("STREAM_STATUS[%0d] reads 0x%08h with frame 1 waiting for a credit, expected in sync only",
+                       s, data));
+      end
+      u_quads.credit_hold[s] = 1'b0;
+    end
+    wait_done(100000, 400);
+    check_all();
+  endtask
+
+  // Disable streams 2 and 4 while they decode flat frames, later in each frame, and decode the last frame whole.
+  // Every other symbol of a flat frame ends a block, so the disables land on block ends still in the stages.
+  task automatic test_disable_flat();
+    int streams [2] = '{2, 4};
+    int frames;
+    int start [2];
+    int s;
+    logic [15:0] words [$];
+    logic [15:0] copy [$];
+    power_up();
+    start_case("chan_flat");
+    for (int i = 0; i < STREAMS; i++) begin
+      if (status_file[i] !== '1) begin
+        expected_sync[i] = status_file[i][0];
+      end
+    end
+    frames = frame_length[2].size();
+    for (int f = 0; f < frames; f++) begin
+
+      // Send frame f of both streams back to back
+      words.delete();
+      foreach (u_lane.packet_start[k]) begin
+        if (u_lane.packet_frame[k] == f) begin
+          copy = u_lane.packet_words(k);
+          foreach (copy[j]) begin
+            words.push_back(copy[j]);
+          end
+        end
+      end
+      foreach (streams[i]) begin
+        start[i] = u_quads.received[streams[i]].size();
+      end
+      u_lane.insert(words, 1'b0);
+      u_lane.wait_inserted();
+      if (f == frames - 1) begin
+        break;
+      end
+
+      // Disable each stream after a few more quads than in the frame before, and enable it after its abort
+      foreach (streams[i]) begin
+        s = streams[i];
+        frame_mode[s][f] = CUT;
+        wait_quads(s, start[i] + 24 + 40 * f + 9 * i, 20000);
+        csr_write(STREAM_CFG + 6'(s), cfg_shadow[s] & ~32'h1);
+        wait_abort(s, 2000);
+        csr_write(STREAM_CFG + 6'(s), cfg_shadow[s] | 32'h1);
+        $display("%0.1f ns: stream %0d disabled in frame %0d after %0d quads", $realtime, s, f,
+                 u_quads.received[s].size() - start[i] - 1);
+      end
+    end
+    wait_done(40000, 400);
+    check_all();
+  endtask
+
+  // Cut four headers of streams in mid-frame, and one of a disabled stream, with the next start of packet
+  task automatic test_header_cut();
+    int picks [$];
+    int streams [4] = '{1, 2, 5, 6};
+    int k;
+    int s;
+    logic [15:0] fragment [$];
+    power_up();
+    start_case("chan_reset_post");
+    for (int i = 0; i < STREAMS; i++) begin
+      if (status_file[i] !== '1) begin
+        expected_sync[i] = status_file[i][0];
+      end
+    end
+
+    // Pick each stream's first packet that leaves its frame open
+    foreach (streams[i]) begin
+      k = -1;
+      foreach (u_lane.packet_start[p]) begin
+        if (k < 0 && u_lane.packet_stream[p] == streams[i] && !u_lane.packet_flags[p][1]) begin
+          k = p;
+        end
+      end
+      if (k < 0) begin
+        fail($sformatf("chan_reset_post: stream %0d has no packet inside a frame", streams[i]));
+      end else begin
+        picks.push_back(k);
+      end
+    end
+    picks.sort();
+
+    // Follow each picked packet with one to three header bytes naming its stream. The first fragment is cut by
+    // two bytes of a header of disabled stream 3, which the next packet cuts in turn.
+    foreach (picks[i]) begin
+      k = picks[i];
+      s = u_lane.packet_stream[k];
+      u_lane.play_to(u_lane.packet_stop[k]);
+      fragment.delete();
+      fragment.push_back(16'h0300 | 16'(s));
+      if (i % 3 >= 1) begin
+        fragment.push_back(16'h0200);
+      end
+      if (i % 3 == 2) begin
+        fragment.push_back(16'h0200);
+      end
+      if (i == 0) begin
+        fragment.push_back(16'h0303);
+        fragment.push_back(16'h0201);
+      end
+      u_lane.insert(fragment, 1'b0);
+      u_lane.wait_inserted();
+      $display("%0.1f ns: header of stream %0d cut after %0d bytes", $realtime, s, (i % 3) + 1);
+    end
+    u_lane.play_all();
+    $display("%0.1f ns: lane done, %0d packets cut", $realtime, u_lane.cut_count);
+    if (u_lane.cut_count != 5) begin
+      fail($sformatf("the lane carried %0d cut headers, expected 5", u_lane.cut_count));
+    end
+    wait_done(20000, 400);
     check_all();
   endtask
 
@@ -1163,14 +1570,18 @@ module tdec_chan_tb;
     int order [3] = '{0, 1, 2};
     int swap;
     int other;
-    for (int i = 2; i > 0; i--) begin
-      other = next_random(i + 1);
-      swap = order[i];
-      order[i] = order[other];
-      order[other] = swap;
-    end
-    foreach (order[i]) begin
-      reset_scenario(order[i], reset_ns, next_random(1000), 0.01 * next_random(160));
+
+    // Run two rounds of the three kinds, each round in its own random order
+    repeat (2) begin
+      for (int i = 2; i > 0; i--) begin
+        other = next_random(i + 1);
+        swap = order[i];
+        order[i] = order[other];
+        order[other] = swap;
+      end
+      foreach (order[i]) begin
+        reset_scenario(order[i], reset_ns, next_random(1000), 0.01 * next_random(160));
+      end
     end
   endtask
 
@@ -1283,8 +1694,9 @@ module tdec_chan_tb;
     case (test_name)
       "tables": watchdog_ns = 80000.0;
       "resets": watchdog_ns = 100000.0;
-      "drops": watchdog_ns = 120000.0;
-      "basic", "errors", "context", "reset_min": watchdog_ns = 150000.0;
+      "drops": watchdog_ns = 150000.0;
+      "header_cut": watchdog_ns = 60000.0;
+      "basic", "errors", "context": watchdog_ns = 150000.0;
       default: watchdog_ns = 250000.0;
     endcase
     case (test_name)
@@ -1294,6 +1706,7 @@ module tdec_chan_tb;
       "backpressure": test_backpressure();
       "backpressure_errors": test_backpressure_errors();
       "drops": test_drops();
+      "header_cut": test_header_cut();
       "resync": test_resync();
       "context": test_context();
       "resets": test_resets();

@@ -23,6 +23,7 @@ module tdec_chan_tb_quads #(
   int stall_length = 0;
   int credit_delay_max = 4;
   int width [STREAMS];
+  logic [STREAMS-1:0] credit_hold = '0;
 
   // Received quads per stream, in order
   logic [55:0] received [STREAMS][$];
@@ -209,15 +210,17 @@ module tdec_chan_tb_quads #(
         report("quad_valid or quad_data changed before the transfer");
       end
 
-      // Return credits whose delay has run out
+      // Return credits whose delay has run out, unless the test holds them back
       for (int s = 0; s < STREAMS; s++) begin
-        if (credit_timer[s] == 0) begin
-          seg_credit[s] = 1'b1;
-          credit_held[s] = 1'b1;
-          credits_returned++;
-        end
-        if (credit_timer[s] >= 0) begin
-          credit_timer[s]--;
+        if (!credit_hold[s]) begin
+          if (credit_timer[s] == 0) begin
+            seg_credit[s] = 1'b1;
+            credit_held[s] = 1'b1;
+            credits_returned++;
+          end
+          if (credit_timer[s] >= 0) begin
+            credit_timer[s]--;
+          end
         end
       end
     end
