@@ -239,7 +239,9 @@ The demux handles each packet as follows, in this order.
    the sync flag as below.
 #. A packet that a ``sop`` or a reset cuts short is dropped, counted in
    LANE_CUT, and clears the stream's sync flag. A packet cut inside its
-   header is counted and changes no stream.
+   header changes no stream and is counted whether or not its stream is
+   enabled, in LANE_BAD if the header bytes received are already malformed
+   and in LANE_CUT otherwise.
 #. A stream whose sync flag is clear drops every packet until a frame-start
    packet arrives while its engine has released it (STREAM_STATUS.busy low).
    That packet is written into the emptied buffer and sets the flag. A dropped

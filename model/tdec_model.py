@@ -803,7 +803,12 @@ def run_channel(entries, configs, stream_count):
     result = ChannelResult(streams=[StreamState() for _ in range(stream_count)])
     for packet in parse_lane(entries):
         if len(packet.data) < 4:
-            if packet.cut:
+            # Count a cut header under LANE_BAD once the bytes it holds are already malformed
+            partial = packet.data
+            malformed = (len(partial) >= 1 and partial[0] >= stream_count) or (len(partial) >= 2 and partial[1] >> 2)
+            if packet.cut and malformed:
+                result.lane_bad += 1
+            elif packet.cut:
                 result.lane_cut += 1
             else:
                 result.pending += 1

@@ -306,8 +306,8 @@ module tdec_demux #(
     end else begin
       s3_write  <= pay_write & word_done;
       s3_commit <= pay_write & ev_last;
-      s3_clear  <= (ev_cut & pkt_live) | (ev_hcut & strm_enable[ev_stream]) | (ev_pay & ev_last & pkt_refuse);
-      s3_cut    <= (ev_cut & pkt_live) | (ev_hcut & strm_enable[ev_stream]);
+      s3_clear  <= (ev_cut & pkt_live) | (ev_pay & ev_last & pkt_refuse);
+      s3_cut    <= (ev_cut & pkt_live) | ev_hcut;
       s3_drop   <= ev_pay & ev_last & pkt_refuse;
       s3_bad    <= ev_bad;
     end
