@@ -17,9 +17,10 @@ create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 300 [get_clocks cfg_clk]
 
 # Scan clock
-# The partitions' scan_clk pins are clock pins, so scan_clk exists in this mode too.
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+# The tester holds scan_clk low in this mode. It reaches only the scan inputs of clock muxes, the
+# partitions' rx muxes among them, and a clock here would be timed against the lane inputs through
+# the partition views, where those muxes are not seen.
+set_case_analysis 0 [get_ports scan_clk]
 
 # Hold uncertainty
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -69,8 +69,30 @@ dash means the stage did not produce the figure.
      - 233
      - 0
      - 5,937
+   * - top-first-route
+     - \-
+     - tdec_top
+     - routed, whole sign-off stopped in drc
+     - +0.131
+     - 0
+     - -0.211
+     - 0
+     - 0
+     - 6,620
+   * - top-signoff
+     - \-
+     - tdec_top
+     - routed, whole sign-off with the clock ECO
+     - +0.143
+     - 0
+     - -0.046
+     - 9
+     - 0
+     - 6,700
 
-The trial is recorded in `trial.rst <trial.rst>`_. The channel's routed runs are
+The trial is recorded in `trial.rst <trial.rst>`_. The top's routed runs are recorded in
+`top_first_route.rst <top_first_route.rst>`_, `top_clock_eco.rst <top_clock_eco.rst>`_ and
+`top_signoff.rst <top_signoff.rst>`_. The channel's routed runs are
 recorded in `chan_signoff_1.rst <chan_signoff_1.rst>`_, `chan_signoff_2.rst
 <chan_signoff_2.rst>`_ and `chan_signoff_3.rst <chan_signoff_3.rst>`_, and its clock tree in
 `chan_clock_tree.rst <chan_clock_tree.rst>`_. For these rows, hold is the worst over both
