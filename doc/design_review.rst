@@ -45,7 +45,8 @@ First review
        abuts it, since M2, M4 and M6 are blocked and M7 runs along the edge.
      - serious
      - A 12 um top-level strip between ``u_chan0`` and the edge.
-     - top floorplan check; routed top with every lane pin connected (open)
+     - top floorplan check; routed top with every lane pin connected (routing
+       and LVS of the top's sign-off)
    * - R5
      - Pointers reset from one side only: an rx reset with both pointers at 9
        replays entries 9 to 15 as a phantom packet. A core reset alone lets the
@@ -82,7 +83,7 @@ First review
      - moderate
      - Budget of 230 +- 15 ps in the partition and 260 +- 5 ps to the partition
        pins, top sinks at 490 +- 20 ps, measured with 5% derates at SS.
-     - flat-hierarchy clock report on the routed top (open)
+     - ``make checks`` (core_clk across the hierarchy on the routed top)
    * - R10
      - A core reset alone abandons open bursts while the frame store still
        waits for beats.
@@ -105,8 +106,8 @@ First review
        the state save can miss the last DC.
      - moderate
      - Entries travel with each block; the save waits for DPCM.
-     - channel ``basic`` and ``backpressure`` (different quantizers per
-       stream, a switch at every MCU)
+     - channel ``tables`` (a different quantizer on every stream, switches
+       at MCU boundaries)
 
 Second review
 -------------
@@ -130,7 +131,8 @@ A second reading of the plan and the requirements gave four more cases.
      - The frame end is marked in the buffer. Running out of payload before
        the last MCU is a decode error with an abort quad. Payload after the
        last MCU is skipped.
-     - channel ``errors`` (truncated frames); top ``abort``
+     - channel ``errors`` (truncated frames, one of them built so that the
+       bits past its end decode as valid MCUs); top ``abort``
    * - S2
      - Two 1,024-byte packets of one stream back to back at 832 bytes held
        overflow its buffer, with the average rate still legal.
@@ -138,7 +140,8 @@ A second reading of the plan and the requirements gave four more cases.
      - The interface states a pacing rule (a bucket of one packet filled at
        300 Mb/s) and the service bound behind it; a stream is served at
        least once in 2,000 cycles.
-     - channel ``drops`` (packets at the pacing limit)
+     - channel ``resync`` (two 1,024-byte packets of one stream at the
+       pacing limit)
    * - S3
      - After a loss of sync a new frame can overwrite the buffer while the
        engine still reads the old MCU, or its state is saved for a stream
