@@ -29,7 +29,7 @@ for run in "${runs[@]}"; do
   name=$(echo "$run" | tr -d '+' | tr ' ' ',')
   echo "-- $top $run"
   start=$(date +%s)
-  poppy sim -f "$work/files.f" --top "$top" $run +period_ns=$period > "$work/$name.log" 2> "$work/$name.err"
+  poppy sim -f "$work/files.f" --timescale 1ns/1ps --top "$top" $run +period_ns=$period > "$work/$name.log" 2> "$work/$name.err"
   status=$?
   last=$(grep -v '^\s*$' "$work/$name.log" | tail -1)
   seconds=$(( $(date +%s) - start ))
