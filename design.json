@@ -89,6 +89,7 @@
       "+test=workload",
       "+test=mosaic",
       "+test=abort",
+      "+test=faults",
       "+test=frame_switch",
       "+test=contention +seed=1",
       "+test=core_reset +seed=1",

@@ -1,5 +1,7 @@
 // TDEC top-level testbench
 
+`timescale 1ns/1ps
+
 module tdec_top_tb;
 
   localparam int CHANNELS = 4;
@@ -551,12 +553,18 @@ module tdec_top_tb;
   endfunction
 
   // Apply the case's register writes
+  // Run cfg_clk at 2.5 ns while the case is loaded, because the set-up writes take most of a run's simulation time.
+  // The port is a four-phase handshake with synchronizers on both sides, so the clock ratio changes no outcome.
   task automatic apply_registers();
     $display("apply %0d register writes", reg_count);
+    cfg_period = 2.5;
     for (int i = 0; i < reg_count; i++) begin
       u_regs.write(reg_writes[i][43:32], reg_writes[i][31:0]);
     end
+    cfg_period = 10.0;
+    @(posedge cfg_clk);
     $display("registers applied at core cycle %0d", core_cycle);
+    $display("FIGURE load_end_ns %0d", longint'($realtime));
   endtask
 
   // Wait until the lanes are played out and every expected burst has its response
@@ -671,6 +679,15 @@ module tdec_top_tb;
       for (int e = 0; e < ENGINES; e++) begin
         u_regs.read(window_addr(c, PERF_WORD + e), value);
         $display("channel %0d engine %0d: symbol interval %0d, switch %0d cycles", c, e, value[7:0], value[23:16]);
+
+        // The loop retires at most one symbol every two cycles, and a switch makes four context accesses
+        if (value[7:0] != 8'd2) begin
+          fail($sformatf("PERF[%0d] of channel %0d gives a symbol interval of %0d in place of 2", e, c, value[7:0]));
+        end
+        if (value[23:16] < 8'd4 || value[23:16] > 8'd16) begin
+          fail($sformatf("PERF[%0d] of channel %0d gives a switch time of %0d, outside 4 to 16", e, c,
+                         value[23:16]));
+        end
         if (int'(value[7:0]) > symbol_interval) begin
           symbol_interval = int'(value[7:0]);
         end
@@ -682,6 +699,15 @@ module tdec_top_tb;
     $display("FIGURE symbol_interval_cycles %0d", symbol_interval);
     $display("FIGURE stream_switch_cycles %0d", stream_switch);
     $display("FIGURE cycles %0d", cycles);
+
+    // Clear PERF of every engine
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        u_regs.write(window_addr(c, PERF_WORD + e), 32'h0);
+        u_regs.expect_value(window_addr(c, PERF_WORD + e), 32'h0, '1,
+                            $sformatf("PERF[%0d] of channel %0d after a write", e, c));
+      end
+    end
   endtask
 
   // Run a case from reset to its checks
@@ -690,6 +716,14 @@ module tdec_top_tb;
     power_on_reset();
     load_case(name);
     apply_registers();
+
+    // Clear FRAMES of every used stream, which must go on counting after the last clearing write
+    for (int g = 0; g < STREAMS; g++) begin
+      if (stream_used[g]) begin
+        u_regs.write(frames_addr(g), 32'h0);
+      end
+    end
+
     start = core_cycle;
     lanes_restart();
     wait_traffic(400.0);
@@ -749,6 +783,11 @@ module tdec_top_tb;
     u_axi.b_stall_percent  = 50;
     u_axi.error_bursts     = '{3, 11};
     u_axi.error_response   = 2'b10;
+
+    // Hold the slave off long enough to stall the assemblers and the channels' quad outputs
+    u_axi.hold_every           = 6000;
+    u_axi.hold_cycles          = 1500;
+    u_axi.hold_response_cycles = 400;
     run_case("top_contention", cycles);
     check_results();
     $display("%0d responses other than OKAY sent", u_axi.error_count);
@@ -759,6 +798,42 @@ module tdec_top_tb;
     u_regs.expect_value(AXI_ERR_RESP_ADDR, 32'h2, '1, "AXI_ERR_RESP");
     u_regs.write(AXI_ERR_COUNT_ADDR, 32'h0);
     u_regs.expect_value(AXI_ERR_COUNT_ADDR, 32'd0, '1, "AXI_ERR_COUNT after clearing");
+  endtask
+
+  // Dropped packets, malformed and cut headers, clamped coefficients
+  task automatic test_faults();
+    power_on_reset();
+    load_case("top_faults");
+    apply_registers();
+    lanes_restart();
+
+    // Cut a header of lane 1 after its third byte with the next packet's sop
+    #(1us);
+    u_lane1.cut_header(4'h2, 3);
+    lane_cuts[1] = 1;
+    $display("header on lane 1 cut by a sop at %0t", $time);
+
+    wait_traffic(400.0);
+    check_results();
+
+    // Clear every count of the used channels by a write
+    $display("clear the channel counts");
+    for (int c = 1; c < 3; c++) begin
+      for (int s = 0; s < 8; s++) begin
+        u_regs.write(window_addr(c, DROP_COUNT_WORD + s), 32'h0);
+        u_regs.write(window_addr(c, ERROR_COUNT_WORD + s), 32'h0);
+        u_regs.write(window_addr(c, FRAME_COUNT_WORD + s), 32'h0);
+      end
+      u_regs.write(window_addr(c, LANE_BAD_WORD), 32'h0);
+      u_regs.write(window_addr(c, LANE_CUT_WORD), 32'h0);
+      for (int s = 0; s < 8; s++) begin
+        u_regs.expect_value(window_addr(c, DROP_COUNT_WORD + s), 32'h0, '1, "DROP_COUNT after a write");
+        u_regs.expect_value(window_addr(c, ERROR_COUNT_WORD + s), 32'h0, '1, "ERROR_COUNT after a write");
+        u_regs.expect_value(window_addr(c, FRAME_COUNT_WORD + s), 32'h0, '1, "FRAME_COUNT after a write");
+      end
+      u_regs.expect_value(window_addr(c, LANE_BAD_WORD), 32'h0, '1, "LANE_BAD after a write");
+      u_regs.expect_value(window_addr(c, LANE_CUT_WORD), 32'h0, '1, "LANE_CUT after a write");
+    end
   endtask
 
   // Move BASE of a stream while its first frame is decoded
@@ -1243,6 +1318,16 @@ module tdec_top_tb;
     join
     u_regs.expect_value(base_addr(6), 32'h0000_ABC0, '1, "BASE[6] written during a core reset");
 
+    $display("core reset right after a PITCH write clears the stream registers");
+    u_regs.write(base_addr(9), 32'h0004_5670);
+    u_regs.write(cfg_addr(9), 32'h0002_0200);
+    u_regs.write(pitch_addr(9), 32'h0000_0F00);
+    pulse_resets(1'b1, 1'b0, 4'h0, 50.0);
+    repeat (2) @(posedge cfg_clk);
+    u_regs.expect_value(pitch_addr(9), 32'h0, '1, "PITCH[9] after a core reset");
+    u_regs.expect_value(base_addr(9), 32'h0, '1, "BASE[9] after a core reset");
+    u_regs.expect_value(cfg_addr(9), 32'h0, '1, "CFG[9] after a core reset");
+
     $display("register write in the first cycle after a core reset");
     pulse_resets(1'b1, 1'b0, 4'h0, 50.0);
     u_regs.write(base_addr(7), 32'h0000_DEF0);
@@ -1313,6 +1398,7 @@ module tdec_top_tb;
       "reset_all":  test_reset_all();
       "regmap":     test_regmap();
       "frame_switch": test_frame_switch();
+      "faults":     test_faults();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d register accesses, %0d bursts, %0d beats", u_regs.accesses, u_axi.aw_count, u_axi.w_count);

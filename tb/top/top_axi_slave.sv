@@ -1,5 +1,7 @@
 // AXI4 frame-store slave
 
+`timescale 1ns/1ps
+
 module top_axi_slave #(
   parameter int STREAMS    = 32,
   parameter int CHANNELS   = 4,
@@ -67,6 +69,11 @@ module top_axi_slave #(
   int           error_bursts [$];
   logic [1:0]   error_response = 2'b10;
   int           max_outstanding = 4;
+  int           hold_every = 0;
+  int           hold_cycles = 0;
+  int           hold_response_cycles = 0;
+  bit           holding = 1'b0;
+  bit           holding_response = 1'b0;
 
   // Frame store and the model's final image
   logic [127:0] memory [logic [31:0]];
@@ -498,10 +505,15 @@ module top_axi_slave #(
       w_held_data     = wdata;
       w_held_last     = wlast;
 
+      // Hold every channel off for a stretch of cycles now and then, and the responses for longer
+      holding          = hold_every > 0 && cycle % hold_every < hold_cycles;
+      holding_response = hold_every > 0 && cycle % hold_every < hold_cycles + hold_response_cycles;
+
       // Answer completed bursts in order
       if (bvalid && bready) begin
         bvalid <= 1'b0;
-      end else if (!bvalid && responses.size() > 0 && $urandom_range(99) >= b_stall_percent) begin
+      end else if (!bvalid && !holding_response && responses.size() > 0
+                   && $urandom_range(99) >= b_stall_percent) begin
         bit failed;
         failed = 1'b0;
         foreach (error_bursts[i]) begin
@@ -517,8 +529,8 @@ module top_axi_slave #(
       end
 
       // Choose the ready signals for the next cycle
-      awready <= $urandom_range(99) >= aw_stall_percent;
-      wready  <= early_beats.size() < 64 && $urandom_range(99) >= w_stall_percent;
+      awready <= !holding && $urandom_range(99) >= aw_stall_percent;
+      wready  <= !holding && early_beats.size() < 64 && $urandom_range(99) >= w_stall_percent;
     end
   end
 

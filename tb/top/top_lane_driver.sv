@@ -1,5 +1,7 @@
 // Lane driver
 
+`timescale 1ns/1ps
+
 module top_lane_driver #(
   parameter int DEPTH = 65536
 ) (
@@ -123,6 +125,18 @@ module top_lane_driver #(
     inserted.push_back({2'b10, 8'(payload)});
     for (int i = 0; i < payload; i++) begin
       inserted.push_back({2'b10, fill});
+    end
+  endtask
+
+  // Send the first bytes of a header just before the next packet of the vectors, whose sop cuts it
+  task automatic cut_header(input logic [3:0] stream, input int bytes);
+    do begin
+      @(negedge rx_clk);
+    end while (!running || in_packet || inserted.size() > 0 || index >= length || index == pause_index
+               || entries[index][9:8] != 2'b11);
+    inserted.push_back({2'b11, 4'h0, stream});
+    for (int i = 1; i < bytes; i++) begin
+      inserted.push_back({2'b10, 8'h01});
     end
   endtask
 

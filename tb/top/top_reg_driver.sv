@@ -1,5 +1,7 @@
 // Register port driver
 
+`timescale 1ns/1ps
+
 module top_reg_driver (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
