@@ -10,7 +10,7 @@ include flow/chan/flow.mk
 include flow/top/flow.mk
 
 SIGNOFF_OUT := build/signoff
-CI_CHECKS   := lock,design,bench,mutants
+CI_CHECKS   := lock,design,bench,coverage,mutants
 
 .PHONY: test model-test cases-check bench-chan bench-top ci ci-function-chan ci-function-top \
   early-chan early-top
@@ -57,3 +57,12 @@ early-top: $(TOP_NETLIST)
 ci: model-test cases-check
 	$(MAKE) -j 3 --output-sync=target ci-function-chan ci-function-top chan-flow
 	$(MAKE) -j 2 --output-sync=target early-chan early-top
+
+# Every level from the sources to GDS, the sign-off command on each, then the project's own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory chan-views chan-picture
+	$(MAKE) --no-print-directory chan-signoff
+	$(MAKE) --no-print-directory top-final top-picture
+	$(MAKE) --no-print-directory top-signoff
+	$(MAKE) --no-print-directory -k checks
