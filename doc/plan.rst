@@ -292,7 +292,10 @@ Floorplan
 A partition holds 4 ``fakeram_256x128`` (16.72 x 84.0 um) and 2
 ``fakeram7_64x256`` (33.25 x 46.8 um), 8,730 um2 of macros, and about 26,000
 cells, first estimated at 4,000 um2 with scan and the table flops. At 54%
-starting utilization that is 23,600 um2, a square of about 154 um. All signal
+starting utilization that would be 23,600 um2, a square of about 154 um. The
+first synthesis gave 28,976 cells, 5,051 um2 after the scan swap, and with
+76 um2 of taps the partition needs 25,662 um2 at 54%. The outline is fixed at
+a core of 160.164 x 160.110 um in a die of 162.324 x 162.270 um. All signal
 pins are on one edge (the top edge in R0): the lane and rx pins at its right
 end, and the quad, control, reset, clock and scan pins at its left end. The lane
 cluster and FIFO sit at the right end, the demux and buffers across the middle,
@@ -300,8 +303,10 @@ the engines beside their context memories, and the dequantizer at the left end.
 SRAM pins face the logic that uses them, and no macro is rotated by 90 degrees.
 
 The top is an L of width W = (2a + 24) / 0.6 and height H = 2b + 12 for a
-partition of a x b, about 553 x 320 um, with a notch of 0.4 W x 0.45 H at the
-upper right for the packet engine. The 24 um are the 12 um channel between the
+partition of a x b, with a notch of 0.4 W x 0.45 H at the upper right for the
+packet engine. Derived from the fixed partition abstract this is a bounding box
+of 581.040 x 336.420 um on the site and row grids, with the notch from
+(348.624, 185.220) to the upper right corner. The L covers 160,332 um2. The 24 um are the 12 um channel between the
 upper partitions and a 12 um top-level strip between ``u_chan0`` and the notch's
 vertical edge, because lane pins on that edge need the horizontal layers that a
 partition blocks.
