@@ -112,8 +112,8 @@ reason = "scan flops and chains are put in after the floorplan"
 # Supply bumps on M9, 16 um pads on a 43.2 um grid with VDD and VSS alternating, none over the notch.
 # Each bump feeds its rail's M9 strap under the pad at five points over 12 um.
 [power]
-# The window starts once the registers are loaded, because the bench runs cfg_clk faster while it loads them
-from_ns = "load_end_ns"
+# The bench loads its registers with cfg_clk at the signed-off period in this run
+workload = "test=workload +load_cfg_period_ns=10"
 sources.VDD = [
   ["M9", 7.6, 15.6], ["M9", 7.6, 18.6], ["M9", 7.6, 21.6], ["M9", 7.6, 24.6], ["M9", 7.6, 27.6],
   ["M9", 94.0, 15.6], ["M9", 94.0, 18.6], ["M9", 94.0, 21.6], ["M9", 94.0, 24.6], ["M9", 94.0, 27.6],

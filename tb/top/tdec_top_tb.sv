@@ -555,16 +555,18 @@ module tdec_top_tb;
   // Apply the case's register writes
   // Run cfg_clk at 2.5 ns while the case is loaded, because the set-up writes take most of a run's simulation time.
   // The port is a four-phase handshake with synchronizers on both sides, so the clock ratio changes no outcome.
+  // +load_cfg_period_ns=10 keeps the signed-off period throughout, for the power run.
   task automatic apply_registers();
-    $display("apply %0d register writes", reg_count);
-    cfg_period = 2.5;
+    real load_period = 2.5;
+    void'($value$plusargs("load_cfg_period_ns=%f", load_period));
+    $display("apply %0d register writes, cfg_clk %0.1f ns", reg_count, load_period);
+    cfg_period = load_period;
     for (int i = 0; i < reg_count; i++) begin
       u_regs.write(reg_writes[i][43:32], reg_writes[i][31:0]);
     end
     cfg_period = 10.0;
     @(posedge cfg_clk);
     $display("registers applied at core cycle %0d", core_cycle);
-    $display("FIGURE load_end_ns %0d", longint'($realtime));
   endtask
 
   // Wait until the lanes are played out and every expected burst has its response
