@@ -20,7 +20,9 @@ synthesize = SYNTH_TOP=$(1) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) SYNTH_MACROS="$(
 
 # Layout steps of the stock flow
 # $(call layout,config,work folder,threads,make words)
-layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stages named on one call depend on each other through files the stock make file does not
+# list, so they run one after another even under a parallel make.
+layout = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) \
   OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(3) $(4)
 
