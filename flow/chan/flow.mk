@@ -23,7 +23,7 @@ CHAN_LAYOUT_HOOKS := $(CHAN_CONFIG) flow/chan/dont_use.tcl flow/chan/macros.tcl 
 CHAN_PLACE_HOOKS  := $(CHAN_CONFIG) flow/chan/scan_stitch.tcl flow/chan/export.tcl
 
 .PHONY: chan-synth chan-floorplan chan-place chan-check-floorplan chan-equiv chan-flow chan-stamps \
-  chan-cts chan-grt chan-route chan-final chan-views chan-picture chan-signoff chan-slack
+  chan-cts chan-grt chan-route chan-final chan-eco chan-views chan-picture chan-signoff chan-slack
 
 # Write a content stamp, touching it only when the content changes
 define chan_stamp
@@ -118,8 +118,11 @@ $(CHAN_BUILD)/route.key: chan-stamps $(CHAN_BUILD)/grt.done
 $(CHAN_BUILD)/final.key: chan-stamps $(CHAN_BUILD)/route.done
 	$(call chan_stamp,,$(CHAN_BUILD)/route.key flow/chan/final.tcl)
 
-$(CHAN_BUILD)/views.key: chan-stamps $(CHAN_BUILD)/final.done
-	$(call chan_stamp,$(TOOL_VERSIONS),$(CHAN_BUILD)/final.key $(CHAN_SDC) flow/chan/views.tcl)
+$(CHAN_BUILD)/eco.key: chan-stamps $(CHAN_BUILD)/final.done
+	$(call chan_stamp,$(CHAN_THREADS),$(CHAN_BUILD)/final.key flow/chan/eco.tcl)
+
+$(CHAN_BUILD)/views.key: chan-stamps $(CHAN_BUILD)/eco.done
+	$(call chan_stamp,$(TOOL_VERSIONS),$(CHAN_BUILD)/eco.key $(CHAN_SDC) flow/chan/views.tcl)
 
 # Clock tree, with the SDC read again against it and timing repaired at both corners
 chan-cts: $(CHAN_BUILD)/cts.done
@@ -165,6 +168,25 @@ $(CHAN_BUILD)/final.done: $(CHAN_BUILD)/final.key
 	  $(call layout_script,flow/chan/clock_report.tcl,$(CHAN_THREADS))
 	@touch $@
 
+# Clock leaf ECO on the routed database, then the final database, DEF, netlist and GDS again
+# The ECO starts from 6_1_fill.odb, which chan-final leaves as it is, so that a rerun never edits
+# its own output. It writes 6_final.odb and 6_final.def in place of the stock report's.
+chan-eco: $(CHAN_BUILD)/eco.done
+
+$(CHAN_BUILD)/eco.done: $(CHAN_BUILD)/eco.key
+	@echo "== tdec_chan clock leaf ECO"
+	CHAN_DB=$(CHAN_RESULTS)/6_1_fill.odb CHAN_OUT_DB=$(CHAN_RESULTS)/6_final.odb CHAN_OUT_DEF=$(CHAN_RESULTS)/6_final.def \
+	  CHAN_REPORTS=$(CHAN_REPORTS) $(call layout_script,flow/chan/eco.tcl,$(CHAN_THREADS)) \
+	  > $(CHAN_BUILD)/eco.log 2>&1 || { tail -20 $(CHAN_BUILD)/eco.log; exit 1; }
+	@grep -E "^(Leaf|Parent|Placed|Legalization|Router check)" $(CHAN_BUILD)/eco.log
+	$(call layout,$(CHAN_CONFIG),$(CHAN_BUILD),$(CHAN_THREADS),$(CHAN_LAYOUT_WORDS) do-gds)
+	CHAN_DB=$(CHAN_RESULTS)/6_final.odb CHAN_OUT=$(CHAN_FINAL) CHAN_REPORTS=$(CHAN_REPORTS) \
+	  $(call layout_script,flow/chan/final.tcl,$(CHAN_THREADS))
+	cp $(CHAN_RESULTS)/6_final.gds $(CHAN_FINAL)/tdec_chan.gds
+	CHAN_DB=$(CHAN_RESULTS)/6_final.odb CHAN_STAGE=final CHAN_REPORTS=$(CHAN_REPORTS) \
+	  $(call layout_script,flow/chan/clock_report.tcl,$(CHAN_THREADS))
+	@touch $@
+
 # Hand-off views for the top, one session a corner
 chan-views: $(CHAN_BUILD)/views.done
 
@@ -181,13 +203,13 @@ $(CHAN_BUILD)/views.done: $(CHAN_BUILD)/views.key
 	@touch $@
 
 # Layout picture
-chan-picture: $(CHAN_BUILD)/final.done
+chan-picture: $(CHAN_BUILD)/eco.done
 	QT_QPA_PLATFORM=offscreen CHAN_DEF=$(CHAN_FINAL)/tdec_chan.def openroad -exit -no_init flow/chan/picture.tcl
 
 # Sign-off, the whole run
-chan-signoff: $(CHAN_BUILD)/final.done
+chan-signoff: $(CHAN_BUILD)/eco.done
 	signoff run signoff/tdec_chan.toml --out build/signoff/tdec_chan -j 8
 
 # Sign-off of timing and electrical rules alone, between layouts
-chan-slack: $(CHAN_BUILD)/final.done
+chan-slack: $(CHAN_BUILD)/eco.done
 	signoff run signoff/tdec_chan.toml --only slack,electrical,clocks --out build/signoff/tdec_chan_slack -j 4
