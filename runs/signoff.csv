@@ -1,16 +1,16 @@
 name,figure,value
 tdec_chan,bench_stream_switch_cycles,12
 tdec_chan,bench_symbol_interval_cycles,2
-tdec_chan,cell_area_um2,5937.28
+tdec_chan,cell_area_um2,5934.63
 tdec_chan,core_area_um2,25643.9
 tdec_chan,die_area_um2,26340.3
 tdec_chan,excepted_endpoints,18733
 tdec_chan,exceptions,18
-tdec_chan,hold_slack_ns,0.008774
+tdec_chan,hold_slack_ns,0.012309
 tdec_chan,max_delays_ns,1
 tdec_chan,period_ns,1.176
-tdec_chan,power_mw,54.9449
-tdec_chan,setup_slack_ns,0.114524
-tdec_chan,synth_cells,28825
+tdec_chan,power_mw,54.7812
+tdec_chan,setup_slack_ns,0.095439
+tdec_chan,synth_cells,28883
 tdec_chan,timed_endpoints,40775
-tdec_chan,wire_length_um,381688
+tdec_chan,wire_length_um,378890

@@ -7,64 +7,81 @@ coefficients of each 8 x 8 block and writes a 480 x 270 UYVY tile per stream to
 the frame store over AXI4. It is built in ASAP7 at 850 MHz as four hardened
 channel partitions (`tdec_chan`) under an L-shaped top (`tdec_top`).
 
-![tdec_chan after placement](runs/chan_placed.png)
+![tdec_top, routed](runs/top_layout.png)
 
-The picture is the partition after placement (commit e3559e6, run
-`chan-place`): the four payload buffers and the two context memories with the
-cells between them, all signal pins on the top edge.
+The picture is the routed top with its four partitions (commit 0403648,
+`make top-final top-picture`). The notch for the packet engine is at the upper
+right, and the lane pins are on its two inner edges.
 
-**Status: not signed off.** The RTL, both testbenches and both levels through
-placement exist. Routing, the clock trees and the whole sign-off run are open.
+**Status: not signed off.** Both levels are routed, streamed to GDS and have
+hand-off views. The partition's whole sign-off run passes every check (see
+below). The top is open on the items listed under "Open". RTL is frozen at
+commit 7f375c4 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 ## Targets
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| core_clk period, partition placed at SS | 1.176 ns | WNS +75 ps, TNS 0, ideal clocks | `chan-place`, e3559e6 |
-| core_clk period, top placed at SS | 1.176 ns | WNS +96 ps, TNS 0, on stand-in partition views | `top-place`, 0dfd231 |
-| Symbol interval of an engine | at most 2 cycles | 2 | channel bench `basic`, 180b60e |
-| Stream switch | at most 16 cycles | 12 to 13 | channel bench `basic`, 180b60e |
-| Partition size | about 26,000 cells | 28,976 synthesized, 31,509 placed | `chan-synth`, `chan-place`, e3559e6 |
-| Top size (without partitions) | about 16,000 cells | 35,964 synthesized, 39,355 placed | `top-synth`, `top-place`, 0dfd231 |
-| SRAMs as placed | 28 | 28 | floorplan |
-| SLVT share | at most 32% | 3.1% partition, 3.7% top, placed | `chan-place`, `top-place` |
-| Partition starting utilization | 54% | 54.0% | `chan-floorplan` |
-| Lane pin-to-D spread, partition | within 30 ps | 2.2 ps, placed | `chan-place` |
-| Gray pointer buses | 1,000 ps, 150 ps skew | 450 ps, 3 ps, placed | `chan-place` |
-| core_clk insertion and skew | 595 ps, 100 ps | not measured yet | |
-| rx_clk insertion, skew, lane clusters | 595, 80, 25 ps | not measured yet | |
-| Static IR drop | 1.0% partition, 2.0% top | not measured yet | |
+Figures come from the sign-off command (`signoff`) and from the project's own
+checks (`make checks`), on the layouts built from commit 0403648. SS is the
+slow corner with extracted parasitics and 5% derates.
 
-The block comes out larger than the statement's estimate: 28,976 cells a
-partition against about 26,000, and 35,964 at the top against about 16,000.
-`ENGINES = 2` is the setting nearest the partition estimate (one engine is
-about 9,000 cells). The top holds about 4,400 registers of per-stream state that
-the specification requires (BASE, PITCH, CFG and FRAMES of 32 streams and each
-stream's copy taken at frame start). Nothing was added or cut to reach a size.
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| core_clk, partition, setup / hold | 1.176 ns | +95.4 ps at SS / +12.3 ps at FF | sign-off of `tdec_chan` |
+| core_clk, top on the partition's views, setup / hold | 1.176 ns | +143.2 ps at SS / +9.6 ps at FF | sign-off of `tdec_top`, slack group |
+| core_clk, flat hierarchy, setup / hold (func) | 1.176 ns | +1.1 ps at SS / +4.7 ps at FF | `make checks`, flat_timing |
+| core_clk insertion across the hierarchy | at most 595 ps | 538.2 ps | `make checks`, clock_tree |
+| core_clk skew across the hierarchy | at most 100 ps | 104.2 ps before the partition's clock ECO | `make checks`, clock_tree |
+| rx_clk insertion / skew | 595 / 80 ps | at most 289.4 / 39.9 ps | `make checks`, clock_tree |
+| Lane capture clocks, per lane | within 25 ps | 0.1 ps at SS and FF | [runs/lane_skew.rst](runs/lane_skew.rst) |
+| Lane pin-to-D, per lane | within 30 ps | at most 14.0 ps (SS), 11.4 ps (FF) | [runs/lane_skew.rst](runs/lane_skew.rst) |
+| Gray pointer buses | 1,000 ps, skew 150 ps | 147.2 ps, 35.2 ps | `make checks`, gray_bus |
+| Symbol interval of an engine | at most 2 cycles | 2 | top testbench `workload` |
+| Stream switch | at most 16 cycles | 12 | top testbench `workload` |
+| SLVT share | at most 32% | 3.4% partition, 3.7% top | `make checks`, slvt_share |
+| Static IR drop | 1.0% partition, 2.0% top | 0.45% partition; top open | sign-off |
+| Partition starting utilization | 54% | 54.0% (57.5% routed) | `make checks`, utilization |
+| Partition size | about 26,000 cells | 28,883 synthesized | sign-off of `tdec_chan` |
+| Top size without partitions | about 16,000 cells | 35,964 synthesized | `make top-synth` |
+| SRAMs | 28 | 28 | floorplan |
+| Coverage, lines / branches | 90% each | partition 99.7 / 99.5%, top 100 / 99.7% | sign-off, coverage |
+| Mutants caught | 26 of 30, 14 of 20 | partition 27 and 17, top 27 and 18 | sign-off, mutants |
+
+The block is larger than the statement's estimate. `ENGINES = 2` is the
+setting nearest the partition estimate (one engine is about 9,000 cells). The
+top holds about 4,400 registers of per-stream state that the specification
+requires (BASE, PITCH, CFG and FRAMES of 32 streams and each stream's copy taken
+at frame start). Nothing was added or cut to reach a size.
 
 ## Open
 
-- Routing, clock trees, GDS, hand-off views and a whole sign-off run at both
-  levels.
-- The project's own measurements of clock insertion and skew across the
-  hierarchy, lane skew at SS and FF, flat timing, scan shift and the four-state
-  check.
-- Coverage and mutants.
+Each open item stands in `signoff/pending` with its figure.
+
+- The top's static IR drop against its 2.0% share.
+- The top's `levels` check, until a whole run of the top follows the
+  partition's passing run on the same GDS.
+- core_clk skew across the hierarchy read 104.2 ps against 100 ps before the
+  partition's clock-leaf ECO, which moved the latest partition sink from
+  246.0 ps to 233.3 ps. It has not been measured again.
+- Flat hold in the shift mode at FF misses by 7.1 ps at `scan_out[1]` (the top's
+  cfg_clk chain).
+- Two shift-mode false paths inside `scan_clk` in the partition's constraints
+  rest on the written reason beside them, with no proof or testbench assertion.
 
 ## Using the repository
 
 You need the installed sign-off command `signoff`, the flow scripts in
-`$FLOW_HOME` with the ASAP7 platform, Verilator, Python 3, and the team's
-synthesis, layout, simulation and equivalence tools named in
+`$FLOW_HOME` with the ASAP7 platform, Verilator, KLayout, Python 3, and the
+team's synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
 | `make test` | model self-tests, generated cases against their generator, both testbenches in the simulator |
-| `make ci` | what CI runs: the above checks, the sign-off command's function checks on both levels, the partition's flow through placement with its floorplan check and equivalence proof, and the early checks of both levels |
-| `make chan-place`, `make top-place` | a level through placement, in `build/` |
+| `make ci` | what CI runs: the above checks, the sign-off command's function checks on both levels (with coverage and mutants), the partition's flow through placement with its floorplan check and equivalence proof, and the early checks of both levels |
+| `make signoff` | both levels from the sources to GDS and views, the sign-off command on each, then `make checks` |
+| `make checks` | the project's own measurements, listed under "Targets" |
 
 The specification is in [doc/plan.rst](doc/plan.rst), the interface in
 [doc/interface.rst](doc/interface.rst) and the design review in
 [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
-[runs/](runs/).
+[runs/](runs/README.rst).
