@@ -14,8 +14,9 @@ The picture is the routed top with its four partitions (commit 0403648,
 right, and the lane pins are on its two inner edges.
 
 **Status: not signed off.** Both levels are routed, streamed to GDS and have
-hand-off views. The partition's whole sign-off run passes every check (see
-below). The top is open on the items listed under "Open". RTL is frozen at
+hand-off views. The partition `tdec_chan` is signed off: its whole run ends in
+SIGNOFF PASS. The top is open on its static IR drop, listed under "Open", so
+the block as a whole is not signed off. RTL is frozen at
 commit 7f375c4 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 ## Targets
@@ -28,17 +29,18 @@ slow corner with extracted parasitics and 5% derates.
 |---|---|---|---|
 | core_clk, partition, setup / hold | 1.176 ns | +95.4 ps at SS / +12.3 ps at FF | sign-off of `tdec_chan` |
 | core_clk, top on the partition's views, setup / hold | 1.176 ns | +143.2 ps at SS / +9.6 ps at FF | sign-off of `tdec_top`, slack group |
-| core_clk, flat hierarchy, setup / hold (func) | 1.176 ns | +1.1 ps at SS / +4.7 ps at FF | `make checks`, flat_timing |
-| core_clk insertion across the hierarchy | at most 595 ps | 538.2 ps | `make checks`, clock_tree |
-| core_clk skew across the hierarchy | at most 100 ps | 104.2 ps before the partition's clock ECO | `make checks`, clock_tree |
-| rx_clk insertion / skew | 595 / 80 ps | at most 289.4 / 39.9 ps | `make checks`, clock_tree |
+| core_clk, flat hierarchy, setup / hold (func) | 1.176 ns | +48.1 ps at SS / +8.0 ps at FF | `make checks`, flat_timing |
+| Shift mode, flat hierarchy, hold | 0 | +14.1 ps at SS / +5.2 ps at FF | `make checks`, flat_timing |
+| core_clk insertion across the hierarchy | at most 595 ps | 525.1 ps | `make checks`, clock_tree |
+| core_clk skew across the hierarchy | at most 100 ps | 90.9 ps | `make checks`, clock_tree |
+| rx_clk insertion / skew | 595 / 80 ps | at most 284.9 / 39.5 ps | `make checks`, clock_tree |
 | Lane capture clocks, per lane | within 25 ps | 0.1 ps at SS and FF | [runs/lane_skew.rst](runs/lane_skew.rst) |
-| Lane pin-to-D, per lane | within 30 ps | at most 14.0 ps (SS), 11.4 ps (FF) | [runs/lane_skew.rst](runs/lane_skew.rst) |
+| Lane pin-to-D, per lane | within 30 ps | at most 7.3 ps (SS), 7.1 ps (FF) | [runs/lane_skew.rst](runs/lane_skew.rst) |
 | Gray pointer buses | 1,000 ps, skew 150 ps | 147.2 ps, 35.2 ps | `make checks`, gray_bus |
 | Symbol interval of an engine | at most 2 cycles | 2 | top testbench `workload` |
 | Stream switch | at most 16 cycles | 12 | top testbench `workload` |
-| SLVT share | at most 32% | 3.4% partition, 3.7% top | `make checks`, slvt_share |
-| Static IR drop | 1.0% partition, 2.0% top | 0.45% partition; top open | sign-off |
+| SLVT share | at most 32% | 3.5% partition, 4.2% top | `make checks`, slvt_share |
+| Static IR drop | 1.0% partition, 2.0% top | 0.45% partition; 2.93% top (VDD), open | sign-off |
 | Partition starting utilization | 54% | 54.0% (57.5% routed) | `make checks`, utilization |
 | Partition size | about 26,000 cells | 28,883 synthesized | sign-off of `tdec_chan` |
 | Top size without partitions | about 16,000 cells | 35,964 synthesized | `make top-synth` |
@@ -56,16 +58,14 @@ at frame start). Nothing was added or cut to reach a size.
 
 Each open item stands in `signoff/pending` with its figure.
 
-- The top's static IR drop against its 2.0% share.
-- The top's `levels` check, until a whole run of the top follows the
-  partition's passing run on the same GDS.
-- core_clk skew across the hierarchy read 104.2 ps against 100 ps before the
-  partition's clock-leaf ECO, which moved the latest partition sink from
-  246.0 ps to 233.3 ps. It has not been measured again.
-- Flat hold in the shift mode at FF misses by 7.1 ps at `scan_out[1]` (the top's
-  cfg_clk chain).
-- Two shift-mode false paths inside `scan_clk` in the partition's constraints
-  rest on the written reason beside them, with no proof or testbench assertion.
+- The top's static drop reads 2.93% on VDD and 2.64% on VSS against its 2.0%
+  share, worst at tile-line bank 1, with supply bumps on M9 in a 43.2 um
+  checkerboard. The power grid over the banks is the next fix.
+- Two shift-mode false paths inside `scan_clk`, at the partition's lane FIFO
+  crossings, rest on the written reason beside them (the synchronizers are on
+  no chain), with no proof or testbench assertion yet.
+- Power and IR drop rest on the SRAMs' stated power and their typical-only
+  timing views, so they are estimates.
 
 ## Using the repository
 
