@@ -89,6 +89,16 @@ dash means the stage did not produce the figure.
      - 9
      - 0
      - 6,700
+   * - chan-eco-signoff
+     - 0403648
+     - tdec_chan
+     - routed, clock-leaf ECO, whole sign-off: SIGNOFF PASS
+     - +0.095
+     - 0
+     - +0.012
+     - \-
+     - 0
+     - 5,935
 
 The trial is recorded in `trial.rst <trial.rst>`_. The top's routed runs are recorded in
 `top_first_route.rst <top_first_route.rst>`_, `top_clock_eco.rst <top_clock_eco.rst>`_ and
@@ -97,5 +107,6 @@ recorded in `chan_signoff_1.rst <chan_signoff_1.rst>`_, `chan_signoff_2.rst
 <chan_signoff_2.rst>`_ and `chan_signoff_3.rst <chan_signoff_3.rst>`_, and its clock tree in
 `chan_clock_tree.rst <chan_clock_tree.rst>`_. For these rows, hold is the worst over both
 modes at SS and FF, overflow is in tracks after the repair at global route (every edge over
-its adjusted capacity still had free tracks), and the run was made on an uncommitted work
-tree.
+its adjusted capacity still had free tracks), and the runs without a commit were made on an
+uncommitted work tree. The partition's clock ECO is recorded in `chan_eco.rst <chan_eco.rst>`_
+and the project's own checks after it in `checks.rst <checks.rst>`_.
