@@ -16,7 +16,8 @@ right, and the lane pins are on its two inner edges.
 **Status: not signed off.** Both levels are routed, streamed to GDS and have
 hand-off views. The partition `tdec_chan` is signed off: its whole run ends in
 SIGNOFF PASS. The top is open on its static IR drop, listed under "Open", so
-the block as a whole is not signed off. RTL is frozen at
+the block as a whole is not signed off. The top's whole run ends in SIGNOFF
+OPEN with 28 checks passed. RTL is frozen at
 commit 7f375c4 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 ## Targets
@@ -28,7 +29,7 @@ slow corner with extracted parasitics and 5% derates.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | core_clk, partition, setup / hold | 1.176 ns | +95.4 ps at SS / +12.3 ps at FF | sign-off of `tdec_chan` |
-| core_clk, top on the partition's views, setup / hold | 1.176 ns | +143.2 ps at SS / +9.6 ps at FF | sign-off of `tdec_top`, slack group |
+| core_clk, top on the partition's views, setup / hold | 1.176 ns | +129.2 ps / +3.0 ps, worst over modes and corners | sign-off of `tdec_top` |
 | core_clk, flat hierarchy, setup / hold (func) | 1.176 ns | +48.1 ps at SS / +8.0 ps at FF | `make checks`, flat_timing |
 | Shift mode, flat hierarchy, hold | 0 | +14.1 ps at SS / +5.2 ps at FF | `make checks`, flat_timing |
 | core_clk insertion across the hierarchy | at most 595 ps | 525.1 ps | `make checks`, clock_tree |
@@ -40,7 +41,7 @@ slow corner with extracted parasitics and 5% derates.
 | Symbol interval of an engine | at most 2 cycles | 2 | top testbench `workload` |
 | Stream switch | at most 16 cycles | 12 | top testbench `workload` |
 | SLVT share | at most 32% | 3.5% partition, 4.2% top | `make checks`, slvt_share |
-| Static IR drop | 1.0% partition, 2.0% top | 0.45% partition; 2.93% top (VDD), open | sign-off |
+| Static IR drop | 1.0% partition, 2.0% top | 0.45% partition; 7.13% top (VDD), open | sign-off |
 | Partition starting utilization | 54% | 54.0% (57.5% routed) | `make checks`, utilization |
 | Partition size | about 26,000 cells | 28,883 synthesized | sign-off of `tdec_chan` |
 | Top size without partitions | about 16,000 cells | 35,964 synthesized | `make top-synth` |
@@ -58,9 +59,11 @@ at frame start). Nothing was added or cut to reach a size.
 
 Each open item stands in `signoff/pending` with its figure.
 
-- The top's static drop reads 2.93% on VDD and 2.64% on VSS against its 2.0%
-  share, worst at tile-line bank 1, with supply bumps on M9 in a 43.2 um
-  checkerboard. The power grid over the banks is the next fix.
+- The top's static drop reads 7.13% on VDD and 6.55% on VSS against its 2.0%
+  share in the whole run, worst inside `u_chan1` at the upper row's left end,
+  with supply bumps on M9 in a 43.2 um checkerboard. Its whole run is
+  otherwise clean: SIGNOFF OPEN with 28 checks passed, `levels` and DRC among
+  them ([runs/top_signoff_final.rst](runs/top_signoff_final.rst)).
 - Two shift-mode false paths inside `scan_clk`, at the partition's lane FIFO
   crossings, rest on the written reason beside them (the synchronizers are on
   no chain), with no proof or testbench assertion yet.
