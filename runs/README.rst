@@ -99,6 +99,16 @@ dash means the stage did not produce the figure.
      - \-
      - 0
      - 5,935
+   * - top-final-signoff
+     - 0403648
+     - tdec_top
+     - routed on the ECO'd partition, whole sign-off: SIGNOFF OPEN (ir)
+     - +0.129
+     - 0
+     - +0.003
+     - \-
+     - 0
+     - 6,681
 
 The trial is recorded in `trial.rst <trial.rst>`_. The top's routed runs are recorded in
 `top_first_route.rst <top_first_route.rst>`_, `top_clock_eco.rst <top_clock_eco.rst>`_ and
@@ -109,4 +119,5 @@ recorded in `chan_signoff_1.rst <chan_signoff_1.rst>`_, `chan_signoff_2.rst
 modes at SS and FF, overflow is in tracks after the repair at global route (every edge over
 its adjusted capacity still had free tracks), and the runs without a commit were made on an
 uncommitted work tree. The partition's clock ECO is recorded in `chan_eco.rst <chan_eco.rst>`_
-and the project's own checks after it in `checks.rst <checks.rst>`_.
+and the project's own checks after it in `checks.rst <checks.rst>`_. The top's run on the final
+layouts is in `top_signoff_final.rst <top_signoff_final.rst>`_.
