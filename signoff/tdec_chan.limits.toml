@@ -42,3 +42,8 @@ max = 2
 [[goal]]
 figure = "bench_stream_switch_cycles"
 max = 16
+
+# outline fixed at RTL freeze: 162.324 x 162.270 um die, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 26341

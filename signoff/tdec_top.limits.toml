@@ -67,3 +67,8 @@ max = 2
 [[goal]]
 figure = "bench_stream_switch_cycles"
 max = 16
+
+# outline fixed at RTL freeze: L in a 581.040 x 336.420 um bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 195474
