@@ -8,6 +8,8 @@ include tools/sim.mk
 include checks/checks.mk
 include flow/chan/flow.mk
 include flow/top/flow.mk
+include flow/views.mk
+include checks/shift_exceptions.mk
 
 SIGNOFF_OUT := build/signoff
 CI_CHECKS   := lock,design,bench,coverage,mutants
@@ -54,9 +56,13 @@ early-chan: $(CHAN_BUILD)/place.done
 early-top: $(TOP_NETLIST)
 	signoff run signoff/tdec_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/early_top
 
-ci: model-test cases-check
-	$(MAKE) -j 3 --output-sync=target ci-function-chan ci-function-top chan-flow
-	$(MAKE) -j 2 --output-sync=target early-chan early-top
+# Run every stage even after a failed one, and fail at the end
+ci:
+	@status=0; \
+	  $(MAKE) -k model-test cases-check || status=1; \
+	  $(MAKE) -k -j 3 --output-sync=target ci-function-chan ci-function-top chan-flow || status=1; \
+	  $(MAKE) -k -j 2 --output-sync=target early-chan early-top || status=1; \
+	  exit $$status
 
 # Every level from the sources to GDS, the sign-off command on each, then the project's own checks
 .PHONY: signoff

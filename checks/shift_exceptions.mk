@@ -1,0 +1,1 @@
+# Shift-mode exception checks
