@@ -59,7 +59,7 @@ FLAT_INPUTS := $(TOP_OWN)/tdec_top.spef $(if $(filter 1,$(CHAN_VIEW_READY)),,$(C
 define run_check
 	@mkdir -p $(dir $(1))
 	@$(2) > $(1) 2>&1; status=$$?; \
-	  grep -E '^(flat_timing|clock_tree|lane_skew|gray_bus|slvt_share|utilization|xcheck|scan_shift|  SCAN chain|FAIL|note)' $(1); \
+	  grep -E '^(ir_sum|flat_timing|clock_tree|lane_skew|gray_bus|slvt_share|utilization|xcheck|scan_shift|  SCAN chain|FAIL|note)' $(1); \
 	  if [ $$status -ne 0 ]; then \
 	    grep -qE 'FAIL' $(1) || tail -5 $(1); \
 	    echo "$(basename $(notdir $(1))) failed (exit $$status), log $(1)"; \
@@ -71,10 +71,11 @@ endef
 
 CHECK_CORNERS := SS FF
 CHAN_CHECKS := check-slvt-chan check-utilization-floorplan check-utilization-placed \
-  $(foreach corner,$(CHECK_CORNERS),check-gray-bus-chan-$(corner)) check-scan-chan
+  $(foreach corner,$(CHECK_CORNERS),check-gray-bus-chan-$(corner)) check-scan-chan \
+  check-shift-exceptions-chan
 TOP_CHECKS := $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),check-flat-timing-$(mode)-$(corner))) \
   check-clock-tree $(foreach corner,$(CHECK_CORNERS),check-lane-skew-$(corner) check-gray-bus-top-$(corner)) \
-  check-slvt-top check-xcheck check-scan-top
+  check-slvt-top check-xcheck check-scan-top check-ir-sum check-shift-exceptions-top
 
 # Say which databases are measured
 checks-source: $(CHAN_OWN)/tdec_chan.spef $(TOP_OWN)/tdec_top.spef
@@ -106,6 +107,10 @@ check-slvt-chan:
 
 check-slvt-top:
 	$(call run_check,$(CHECKS_BUILD)/logs/slvt_top.log,python3 checks/slvt_share.py tdec_top $(CHECKS_TOP_DEF))
+
+# Static drop of both levels added at each partition, from the two levels' sign-off runs
+check-ir-sum:
+	$(call run_check,$(CHECKS_BUILD)/logs/ir_sum.log,python3 checks/ir_sum.py $(SIGNOFF_OUT)/tdec_top $(SIGNOFF_OUT)/tdec_chan)
 
 # Partition utilization at the floorplan and after placement
 check-utilization-floorplan:

@@ -52,7 +52,8 @@ set_false_path -hold -from $reset_inputs
 # Lane FIFO crossings
 # While the chains shift, the write side and the core side share scan_clk, but the synchronizers
 # are on no chain and what they catch is never shifted out, so each crossing keeps the bound of
-# the functional mode and no hold check.
+# the functional mode and no hold check. make check-shift-exceptions-chan shows on the routed
+# netlist that these endpoints reach no chain and no scan output while scan_en is high.
 set to_core [get_cells {u_lane_fifo.u_wr_gray_sync.stage[0]* u_lane_fifo.u_lane_up_sync.stage[0]*}]
 set to_lane [get_cells {u_lane_fifo.u_rd_gray_sync.stage[0]* u_lane_fifo.u_core_up_sync.stage[0]*}]
 set_max_delay 1000 -ignore_clock_latency -to [concat $to_core $to_lane]

@@ -84,6 +84,10 @@ set port_side [get_cells {u_reg_port.host_req* u_reg_port.host_we* u_reg_port.ho
 set far_side [get_cells {u_regs.u_req_sync.stage[0]* u_regs.we* u_regs.addr[*]* u_regs.wdata[*]*
   u_reg_port.u_ack_sync.stage[0]* u_reg_port.reg_rdata[*]*}]
 # The functional inputs of these registers carry nothing while scan_en is high, so the crossings
-# keep the functional mode's bound and no hold check.
-set_max_delay 1000 -ignore_clock_latency -from $port_side -to $far_side
-set_false_path -hold -from $port_side -to $far_side
+# keep the functional mode's bound and no hold check. Only the D pins are excepted, because the
+# stitch can link a port-side flop to a far-side one, and that shift path keeps its hold check.
+# make check-shift-exceptions-top shows on the routed netlist that these D pins are unused while
+# scan_en is high.
+set far_side_data [get_pins -of_objects $far_side -filter "direction == input && name == D"]
+set_max_delay 1000 -ignore_clock_latency -from $port_side -to $far_side_data
+set_false_path -hold -from $port_side -to $far_side_data
