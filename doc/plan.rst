@@ -345,3 +345,109 @@ Partitions route M1 to M6 with their supply pins on M6. The top routes signals
 to M7 and carries power on M8 and M9. The static drop limit of 3% is split into
 1.0% in a partition and 2.0% in the top, because the drops of the two levels
 add. Each level keeps SLVT cells at or below 32%.
+
+Power grid
+----------
+
+Both rails enter the top from supply bumps on M9 and reach the partitions'
+M6 supply pins through M8 and M7. The drop analysis runs at the slow corner's
+0.63 V, so the top's 2.0% share is 12.6 mV. The grid is sized for 1.5%
+(9.5 mV), which leaves a third of the share for the change of activity between
+releases.
+
+.. list-table:: Current at the workload, per rail
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Current
+   * - each partition (its own sign-off run)
+     - 54.8 mW
+     - 87.0 mA
+   * - each tile-line bank (stated 3.0 mW on top of its Liberty power)
+     - 5.4 mW
+     - 8.6 mA
+   * - the top's own cells
+     - 11.7 mW
+     - 18.6 mA
+   * - the block
+     - 252.5 mW
+     - 400.8 mA
+
+Note that the stated power of a bank is added to what its Liberty view already
+gives, so the banks count 2.4 mW each more than the statement asks. This only
+raises the drop.
+
+The drop analysis draws a partition's current from the middle of each of its
+M6 supply pins. These are 30 straps a rail, 0.288 um wide, across the
+partition's whole width, so each takes 2.9 mA at the partition's vertical centre
+line. A strap of that width has 1.32 ohm/um, so every micrometre that the
+current runs along it costs 3.8 mV. The first grid had M7 straps every 21.6 um,
+9 to 13 um from the centre line, and M8 and M9 straps of 1.6 um every 21.6 um
+(5.4 ohm/sq for each rail), and the top dropped 44.9 mV (7.1%). The grid below
+takes the current up from the pins where it enters and spreads it over M8 and
+M9 of low sheet resistance.
+
+.. list-table:: Path from a bump to a partition's supply pin (resistances of the sign-off analysis)
+   :header-rows: 1
+
+   * - Part
+     - Shape
+     - Resistance
+     - Drop at 2.9 mA a pin
+   * - bump to M9
+     - 16 um pad over two or three straps of its rail, fed along each
+     - none (ideal source)
+     - none
+   * - M9, vertical
+     - 1.7 um straps every 5.4 um a rail
+     - 0.236 ohm/um, 1.27 ohm/sq
+     - spread with M8, see below
+   * - V8
+     - 32 cuts at each M8 crossing
+     - 0.20 ohm
+     - under 0.1 mV
+   * - M8, horizontal
+     - 0.85 um straps every 2.7 um a rail
+     - 0.47 ohm/um, 1.27 ohm/sq
+     - spread with M9, see below
+   * - V7
+     - 77 cuts at each crossing of a partition's M7 strap
+     - 0.11 ohm
+     - 0.3 mV
+   * - M7, vertical, over a partition
+     - 0.544 um pairs every 5.4 um, one pair on the centre line
+     - 0.74 ohm/um
+     - 0.1 mV on VDD and 1.5 mV on VSS (M8 within 0.2 um and 0.8 um of
+       the pins)
+   * - V6
+     - 28 cuts at each pin
+     - 0.29 ohm
+     - 0.9 mV
+   * - M6 pin, from the centre line to the M7 strap
+     - 0.344 um of 0.288 um strap
+     - 0.45 ohm
+     - 1.3 mV
+
+M8 and M9 carry only power, so they cover about 63% of their area. M8 is
+limited to 2.0 um by the technology, and a pitch of 2.7 um puts an M8 strap
+within 0.2 um of every VDD pin and within 0.8 um of every VSS pin of both rows,
+so little current runs along M7. Together M8 and M9 form a sheet of about 1.3 ohm/sq a rail, from
+which the current of a partition's centre line (0.54 mA/um) is drawn. A sheet
+estimate with the bumps below puts that spreading at 4 to 6 mV, so the
+estimated drop at a partition is 7 to 9 mV.
+
+The bumps are 16 um pads on a staggered lattice, with 43.2 um between bumps of
+one rail and 30.5 um between a VDD and a VSS bump. Each row of partitions has
+the lattice anchored on it, a VDD column 10.8 um left and a VSS column 10.8 um
+right of the partitions' centre lines, so every centre line has bumps of both
+rails within 12 um. No bump is over the notch. The lattice gives 84 VDD and 73
+VSS bumps, 4.8 mA and 5.5 mA each on average. Their positions are listed in the
+*TDEC integration* guide, and the sign-off configuration feeds each bump at
+points 2 um apart on every strap of its rail under the pad.
+
+M7 is kept for signals over the top's own logic, the channels and the strip
+under the notch, where its straps stay 21.6 um apart. A partition blocks M1 to
+M6, so the top crosses it on M7 alone, and there the pairs every 5.4 um still
+leave three quarters of the tracks. Over each bank M6 and M7 straps run every
+5.4 um, and the bank's M4 pins join the M5 straps every 2.7 um.
