@@ -142,7 +142,8 @@ detailed_placement
 global_route -end_incremental
 detailed_route {*}$::all_args
 
-# Retune the partition branches once more on the new routes, which move them by up to 10 ps
+# Retune the partition branches and the register branch once more on the new routes, which move
+# them by up to 10 ps
 annotate
 global_route -start_incremental
 foreach index $order {
@@ -150,6 +151,8 @@ foreach index $order {
   lassign [retune [list arrival $pin] [pin_driver $pin] clk_core_chan${index}_pad $trunk_target 2.0] before after
   utl::info FLW 637 [format "u_chan%d/core_clk again from %.1f to %.1f ps" $index $before $after]
 }
+lassign [retune {midrange [register_arrivals core_clk]} $tap clk_core_top_pad $register_target 3.0] before after
+utl::info FLW 638 [format "top registers centred again from %.1f to %.1f ps (aim %.1f)" $before $after $register_target]
 detailed_placement
 global_route -end_incremental
 detailed_route {*}$::all_args

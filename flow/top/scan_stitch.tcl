@@ -111,3 +111,43 @@ dict for {chain insts} $members {
   utl::info FLW 512 "Chain $chain: [llength $order] scan flops."
 }
 close $report
+
+# Give the partitions' scan_en pins a repeated branch of their own from the port
+# Inside a partition scan_en reaches every scan flop, which takes about 570 ps of its 1,000 ps bound
+# at SS. The partition's timing view cannot show that share under -ignore_clock_latency, so the
+# top's share is kept short by hand: BUFx12f repeaters every 60 um along the channel between the
+# rows, where every partition has its scan_en pin, each pin on the stop nearest it. The branch is
+# left alone by the repair steps.
+set scan_en_port [$block findBTerm scan_en]
+set dbu [$block getDbUnitsPerMicron]
+set channel_y [expr {round(168.2 * $dbu)}]
+set scan_en_stops {3.0 60.0 120.0 180.0 240.0 300.0 360.0 420.0}
+set scan_en_pins [dict create]
+foreach index {0 1 2 3} {
+  set pin [[$block findInst u_chan$index] findITerm scan_en]
+  set pin_x [expr {[[$pin getBBox] xMin] / double($dbu)}]
+  set nearest [lindex [lsort -real -index 1 [lmap stop $scan_en_stops {list $stop [expr {abs($stop - $pin_x)}]}]] 0 0]
+  dict lappend scan_en_pins $nearest $pin
+}
+set previous [$scan_en_port getNet]
+set stage 0
+foreach stop $scan_en_stops {
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] scan_en_branch$stage]
+  [$repeater findITerm A] connect $previous
+  set previous [odb::dbNet_create $block scan_en_branch${stage}_net]
+  [$repeater findITerm Y] connect $previous
+  $repeater setLocation [expr {round($stop * $dbu)}] $channel_y
+  $repeater setPlacementStatus PLACED
+  $repeater setDoNotTouch 1
+  if {[dict exists $scan_en_pins $stop]} {
+    foreach pin [dict get $scan_en_pins $stop] {
+      $pin disconnect
+      $pin connect $previous
+    }
+  }
+  incr stage
+}
+for {set index 0} {$index < $stage} {incr index} {
+  [$block findNet scan_en_branch${index}_net] setDoNotTouch 1
+}
+utl::info FLW 513 "scan_en: the four partition pins on a branch of $stage repeaters along the channel"
