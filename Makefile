@@ -10,6 +10,7 @@ include flow/chan/flow.mk
 include flow/top/flow.mk
 include flow/views.mk
 include checks/shift_exceptions.mk
+include flow/top/integration.mk
 
 SIGNOFF_OUT := build/signoff
 CI_CHECKS   := lock,design,bench,coverage,mutants
@@ -71,4 +72,5 @@ signoff:
 	$(MAKE) --no-print-directory chan-signoff
 	$(MAKE) --no-print-directory top-final top-picture
 	$(MAKE) --no-print-directory top-signoff
+	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory -k checks

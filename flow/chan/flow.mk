@@ -208,7 +208,7 @@ chan-picture: $(CHAN_BUILD)/eco.done
 
 # Sign-off, the whole run
 chan-signoff: $(CHAN_BUILD)/eco.done
-	signoff run signoff/tdec_chan.toml --out build/signoff/tdec_chan -j 8
+	signoff run signoff/tdec_chan.toml --out build/signoff/tdec_chan -j 8 --record
 
 # Sign-off of timing and electrical rules alone, between layouts
 chan-slack: $(CHAN_BUILD)/eco.done

@@ -172,7 +172,7 @@ top-flow: top-check-floorplan top-early
 
 # Sign-off on the final layout, whole, and its timing checks alone between layouts
 top-signoff: $(TOP_BUILD)/final.done
-	signoff run signoff/tdec_top.toml --out $(TOP_SIGNOFF_OUT) -j 8
+	signoff run signoff/tdec_top.toml --out $(TOP_SIGNOFF_OUT) -j 8 --record
 
 top-signoff-timing: $(TOP_BUILD)/final.done
 	signoff run signoff/tdec_top.toml --only slack,electrical,clocks --out $(TOP_SIGNOFF_OUT)_timing -j 8
