@@ -1235,6 +1235,40 @@ module tdec_chan_tb;
     end
     wait_done(20000, 400);
     check_all();
+    scan_capture();
+  endtask
+
+  // Take the first byte of a malformed header on a single scan_clk edge in scan mode, and the rest on rx_clk, so
+  // that LANE_BAD counts the header only if the lane side ran on scan_clk. Scan mode is entered with rx_clk high
+  // and left with it low, which gives the lane side no other edge. The run has one scan_clk edge only, because
+  // the design description gives that clock no period.
+  task automatic scan_capture();
+    logic [15:0] rest [$];
+    u_lane.wait_inserted();
+    u_lane.idle(8);
+    @(posedge rx_clk);
+    #(0.2);
+    scan_mode = 1'b1;
+    u_lane.held = 1'b1;
+    #(0.1);
+    u_lane.drive(16'h0309);
+    #(0.1);
+    scan_clk = 1'b1;
+    #(0.1);
+    u_lane.drive(16'h0000);
+    @(negedge rx_clk);
+    #(0.2);
+    scan_mode = 1'b0;
+    u_lane.held = 1'b0;
+    $display("%0.1f ns: header byte of stream 9 sent on one scan_clk edge in scan mode", $realtime);
+    rest = {16'h0200, 16'h0200, 16'h0210};
+    u_lane.insert(rest, 1'b0);
+    u_lane.wait_inserted();
+    scan_clk = 1'b0;
+    u_lane.idle(8);
+    core_cycles(40);
+    csr_expect(LANE_BAD, 32'(u_lane.bad_count), "LANE_BAD after a header started in scan mode");
+    csr_expect(LANE_CUT, 32'(u_lane.cut_count), "LANE_CUT after a header started in scan mode");
   endtask
 
   // Drop a frame-start packet into frame 1 of stream 1 while the engine decodes it, then restart at once

@@ -313,33 +313,45 @@ module tdec_chan_tb_lane #(
     end
   endtask
 
-  // Drive one entry a cycle on the falling edge
-  always @(negedge rx_clk) begin
-    logic [15:0] entry;
-    entry = '0;
-    cycle++;
-    if (inserted.size() > 0 && (!file_open || insert_now)) begin
-      if (file_open) begin
-        skip_packet();
-      end
-      entry = inserted.pop_front();
-      if (inserted.size() == 0) begin
-        insert_now = 1'b0;
-      end
-    end else if (position < stop_at && position < count) begin
-      step_file();
-      if (position < stop_at && position < count) begin
-        entry = entries[position];
-        position++;
-        if (file_open && position >= packet_stop[file_packet]) begin
-          file_open = 1'b0;
-        end
-      end
-    end
+  // Lines that the bench drives itself, off the lane clock
+  logic held = 1'b0;
+
+  task automatic drive(input logic [15:0] entry);
     lane_valid = entry[9];
     lane_sop = entry[8];
     lane_data = entry[7:0];
     follow(entry);
+  endtask
+
+  // Drive one entry a cycle on the falling edge, unless the bench holds the lines
+  always @(negedge rx_clk) begin
+    logic [15:0] entry;
+    entry = '0;
+    cycle++;
+    if (!held) begin
+      if (inserted.size() > 0 && (!file_open || insert_now)) begin
+        if (file_open) begin
+          skip_packet();
+        end
+        entry = inserted.pop_front();
+        if (inserted.size() == 0) begin
+          insert_now = 1'b0;
+        end
+      end else if (position < stop_at && position < count) begin
+        step_file();
+        if (position < stop_at && position < count) begin
+          entry = entries[position];
+          position++;
+          if (file_open && position >= packet_stop[file_packet]) begin
+            file_open = 1'b0;
+          end
+        end
+      end
+      lane_valid = entry[9];
+      lane_sop = entry[8];
+      lane_data = entry[7:0];
+      follow(entry);
+    end
   end
 
 endmodule

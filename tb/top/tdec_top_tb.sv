@@ -61,6 +61,7 @@ module tdec_top_tb;
   logic core_clk = 1'b0;
   logic cfg_clk  = 1'b0;
   logic scan_clk = 1'b0;
+  logic scan_mode = 1'b0;
   logic rx_clk0  = 1'b0;
   logic rx_clk1  = 1'b0;
   logic rx_clk2  = 1'b0;
@@ -233,7 +234,7 @@ module tdec_top_tb;
     .axi_bvalid  (axi_bvalid),
     .axi_bready  (axi_bready),
     .scan_clk    (scan_clk),
-    .scan_mode   (1'b0),
+    .scan_mode   (scan_mode),
     .scan_en     (1'b0),
     .scan_in     (10'h000),
     .scan_out    (scan_out)
@@ -553,12 +554,16 @@ module tdec_top_tb;
   endfunction
 
   // Apply the case's register writes
-  // Run cfg_clk at 2.5 ns while the case is loaded, because the set-up writes take most of a run's simulation time.
-  // The port is a four-phase handshake with synchronizers on both sides, so the clock ratio changes no outcome.
-  // +load_cfg_period_ns=10 keeps the signed-off period throughout, for the power run.
-  task automatic apply_registers();
-    real load_period = 2.5;
+  // Run cfg_clk at 2.5 ns while the case is loaded and while its counters are read back, because these accesses take
+  // most of a run's simulation time. The port is a four-phase handshake with synchronizers on both sides, so the
+  // clock ratio changes no outcome. +load_cfg_period_ns=10 keeps the signed-off period throughout, for the power run.
+  real load_period = 2.5;
+
+  initial begin
     void'($value$plusargs("load_cfg_period_ns=%f", load_period));
+  end
+
+  task automatic apply_registers();
     $display("apply %0d register writes, cfg_clk %0.1f ns", reg_count, load_period);
     cfg_period = load_period;
     for (int i = 0; i < reg_count; i++) begin
@@ -611,7 +616,8 @@ module tdec_top_tb;
   // Compare the counters of every used stream
   task automatic check_counters();
     logic [31:0] value;
-    $display("check stream counters");
+    $display("check stream counters, cfg_clk %0.1f ns", load_period);
+    cfg_period = load_period;
     for (int g = 0; g < STREAMS; g++) begin
       int channel;
       int stream;
@@ -656,6 +662,8 @@ module tdec_top_tb;
         fail($sformatf("LANE_CUT of channel %0d is %0d, expected %0d", c, value, cuts));
       end
     end
+    cfg_period = 10.0;
+    @(posedge cfg_clk);
   endtask
 
   // Check the frame store and the counters
@@ -1267,6 +1275,59 @@ module tdec_top_tb;
     u_regs.write(cfg_addr(stream), 32'h0001_0200);
 
     reset_sweeps();
+    scan_capture();
+  endtask
+
+  // Take the first byte of a malformed header on every lane with a single scan_clk edge in scan mode, and the rest
+  // on the lane clocks, so that each channel counts the header in LANE_BAD only if its lane side ran on scan_clk.
+  // The core and cfg_clk domains take that edge too, so the port and the lanes are idle around it. The run has
+  // one scan_clk edge only, because the design description gives that clock no period.
+  task automatic scan_capture();
+    logic [31:0] counted [CHANNELS];
+    logic [9:0] rest [$];
+    for (int c = 0; c < CHANNELS; c++) begin
+      u_regs.read(window_addr(c, LANE_BAD_WORD), counted[c]);
+    end
+    wait_rx(1, 4);
+    #(0.2ns);
+    scan_mode = 1'b1;
+    u_lane0.held = 1'b1;
+    u_lane1.held = 1'b1;
+    u_lane2.held = 1'b1;
+    u_lane3.held = 1'b1;
+    #(0.1ns);
+    u_lane0.drive(10'h309);
+    u_lane1.drive(10'h309);
+    u_lane2.drive(10'h309);
+    u_lane3.drive(10'h309);
+    #(0.1ns);
+    scan_clk = 1'b1;
+    #(0.1ns);
+    u_lane0.drive(10'h000);
+    u_lane1.drive(10'h000);
+    u_lane2.drive(10'h000);
+    u_lane3.drive(10'h000);
+    #(0.2ns);
+    scan_mode = 1'b0;
+    u_lane0.held = 1'b0;
+    u_lane1.held = 1'b0;
+    u_lane2.held = 1'b0;
+    u_lane3.held = 1'b0;
+    $display("header byte of stream 9 sent on every lane on one scan_clk edge in scan mode (%0t)", $time);
+
+    // Finish the headers on the lane clocks
+    rest = {10'h200, 10'h200, 10'h210};
+    u_lane0.insert_beats(rest);
+    u_lane1.insert_beats(rest);
+    u_lane2.insert_beats(rest);
+    u_lane3.insert_beats(rest);
+    #(20ns);
+    scan_clk = 1'b0;
+    #(100ns);
+    for (int c = 0; c < CHANNELS; c++) begin
+      u_regs.expect_value(window_addr(c, LANE_BAD_WORD), counted[c] + 32'd1, '1,
+                          $sformatf("LANE_BAD of channel %0d after a header started in scan mode", c));
+    end
   endtask
 
   task automatic wait_context(input int channel);

@@ -128,6 +128,13 @@ module top_lane_driver #(
     end
   endtask
 
+  // Queue beats ahead of the vectors
+  task automatic insert_beats(input logic [9:0] beats [$]);
+    foreach (beats[i]) begin
+      inserted.push_back(beats[i]);
+    end
+  endtask
+
   // Send the first bytes of a header just before the next packet of the vectors, whose sop cuts it
   task automatic cut_header(input logic [3:0] stream, input int bytes);
     do begin
@@ -165,23 +172,34 @@ module top_lane_driver #(
     end
   endtask
 
-  // Drive each entry half a cycle ahead of the capturing edge
+  // Lines that the bench drives itself, off the lane clock
+  bit held = 0;
+
+  task automatic drive(input logic [9:0] beat);
+    valid = beat[9];
+    sop   = beat[8];
+    data  = beat[7:0];
+  endtask
+
+  // Drive each entry half a cycle ahead of the capturing edge, unless the bench holds the lines
   always @(negedge rx_clk) begin
     logic [9:0] beat;
     beat = '0;
-    if (inserted.size() > 0) begin
-      beat = inserted.pop_front();
-    end else if (running && index != pause_index && index < length) begin
-      beat = entries[index][9:0];
-      index++;
-      track(beat);
-      if (index >= length) begin
-        finished = 1'b1;
+    if (!held) begin
+      if (inserted.size() > 0) begin
+        beat = inserted.pop_front();
+      end else if (running && index != pause_index && index < length) begin
+        beat = entries[index][9:0];
+        index++;
+        track(beat);
+        if (index >= length) begin
+          finished = 1'b1;
+        end
       end
+      valid <= beat[9];
+      sop   <= beat[8];
+      data  <= beat[7:0];
     end
-    valid <= beat[9];
-    sop   <= beat[8];
-    data  <= beat[7:0];
   end
 
 endmodule
