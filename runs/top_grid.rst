@@ -131,11 +131,11 @@ checks-top``):
      - +0.7 ps (shift FF)
      - +3.0 ps (shift FF)
      - +4.3 ps (shift FF)
-   * - setup, worst (sign-off)
+   * - setup, worst over modes and corners (sign-off)
      - +129.2 ps
-     - +180.2 ps
-     - +199.0 ps
-     - +241.3 ps
+     - +76.4 ps
+     - +112.3 ps
+     - +147.0 ps
    * - flat setup, func SS (``make checks``)
      - +48.1 ps
      - -6.5 ps
