@@ -10,7 +10,8 @@ it. Its ports, formats and registers are described in the *TDEC interface*
 document, and its structure in the *TDEC specification*.
 
 Unless a table says otherwise, the figures come from the layouts built from
-commit 0403648, the layouts of the run top-final-signoff in the *Runs* table.
+commit ab72ed0, the layouts of the runs release-chan and release-top in the
+*Runs* table (the release).
 SS is the slow corner and FF the fast one, both with extracted parasitics and
 the constraints' 5% early and late derates. Each table names the command or
 run that produced its figures.
@@ -168,53 +169,53 @@ the earliest early one. The limits apply at SS.
      - Limits at SS
    * - ``core_clk``
      - 39,108
-     - 525.1
-     - 90.9
-     - 353.6
-     - 91.2
+     - 525.8
+     - 92.4
+     - 353.8
+     - 87.8
      - 595, 100
    * - ``rx_clk0``
      - 181
-     - 191.1
+     - 192.0
      - 29.1
-     - 119.9
+     - 120.3
      - 16.9
      - 595, 80
    * - ``rx_clk1``
      - 181
-     - 284.9
-     - 39.5
-     - 175.4
-     - 23.1
+     - 295.4
+     - 40.4
+     - 181.7
+     - 23.8
      - 595, 80
    * - ``rx_clk2``
      - 181
-     - 179.5
-     - 27.8
-     - 112.9
+     - 180.6
+     - 27.9
+     - 113.6
      - 16.1
      - 595, 80
    * - ``rx_clk3``
      - 181
-     - 179.0
-     - 27.7
-     - 112.8
-     - 16.1
+     - 181.1
+     - 28.0
+     - 114.0
+     - 16.2
      - 595, 80
 
 The SS column equals the clock check of ``make checks`` on the same layouts,
-recorded in *Own checks on the rebuilt layouts*. Plan your chip clock for at
-most 595 ps of ``core_clk`` insertion into the block. At SS the block stays
-69.9 ps below that and 9.1 ps below its 100 ps skew limit, and both extremes
-of the skew lie inside partitions. The trunk reaches the four partitions'
-``core_clk`` pins 260.3 to 261.6 ps after the block's pin, at SS without the
-derate (final report of ``make top-final``).
+recorded in *Release 1.0*. Plan your chip clock for at most 595 ps of
+``core_clk`` insertion into the block. At SS the block stays 69.2 ps below
+that and 7.6 ps below its 100 ps skew limit, and both extremes of the skew lie
+inside partitions. The trunk reaches the four partitions' ``core_clk`` pins
+259.9 to 260.4 ps after the block's pin, at SS without the derate (final
+report of ``make top-final``).
 
 The clock check does not cover ``cfg_clk`` and ``scan_clk``. For them, and for
 ``core_clk``, the sign-off reports the mean arrival at the block's own port
 registers, which is also the reference of the port budgets below.
 
-.. list-table:: Mean clock arrival at the port registers, in ps (run top-final-signoff)
+.. list-table:: Mean clock arrival at the port registers, in ps (run top-final-signoff, on the layout before the power grid rework; the view SDC of ``make views`` carries the release's references)
    :header-rows: 1
 
    * - Clock
@@ -332,20 +333,20 @@ order. The tables are generated with the pin tables.
      - Pin-to-D spread FF
      - Capture clock spread SS and FF
    * - 0
-     - 2.2
-     - 1.4
+     - 1.6
+     - 1.3
      - 0.1
    * - 1
-     - 7.3
-     - 7.1
+     - 10.7
+     - 10.0
      - 0.1
    * - 2
-     - 2.8
-     - 1.9
+     - 1.3
+     - 1.1
      - 0.1
    * - 3
+     - 1.2
      - 0.8
-     - 0.5
      - 0.1
    * - limit
      - 30
@@ -392,9 +393,9 @@ No order of release is required. Lane N is taken up again at most 8
 register access during a core reset is acknowledged only once the core domain
 has left reset, and ``reg_req`` must stay low during a cfg reset. The full
 rules are in the *TDEC interface*, section *Resets*. In the run
-top-final-signoff the top testbench's ``core_reset``, ``lane_reset``,
-``cfg_reset`` and ``reset_all`` runs pass, and the release meets recovery
-with 891.6 ps of slack at SS. The four-state run of ``make checks`` holds
+release-top the top testbench's ``core_reset``, ``lane_reset``,
+``cfg_reset`` and ``reset_all`` runs pass, and the flat timing of ``make
+checks`` meets every reset's recovery check within its 1,000 ps bound. The four-state run of ``make checks`` holds
 every reset for 50 ns and finds no unknown control output after it.
 
 Power
@@ -461,23 +462,23 @@ partition's own worst drop (``check-ir-sum`` of ``make checks``).
      - 1.0%
      - 0.45% (2.83 mV)
      - 0.45% (2.83 mV)
-     - chan-eco-signoff
+     - release-chan
    * - ``tdec_top``, partitions' power included
      - 2.0%
      - 0.99% (6.24 mV)
      - 0.99% (6.24 mV)
-     - top-grid5
+     - release-top
    * - both levels, worst partition
      - 3.0%
      - 1.44%
      - 1.44%
-     - ``make checks`` on top-grid5
+     - ``make checks`` of the release
 
 The top's worst points are the supply nodes of ``u_chan0`` (VDD) and
 ``u_chan2`` (VSS). The analysis draws a partition's current from the middle of
 its M6 pins, so a partition's centre line is where its drop is read.
 
-.. list-table:: Power at SS in the top testbench's workload run, all 32 streams (run top-grid5)
+.. list-table:: Power at SS in the top testbench's workload run, all 32 streams (run release-top)
    :header-rows: 1
 
    * - Part
@@ -608,14 +609,11 @@ Only shifting is constrained. A capture with ``scan_mode`` high and
 Open items
 ----------
 
-* The top's static drop is 7.13% on VDD and 6.55% on VSS against its 2.0%
-  share. The top's grid and its bumps are being reworked, so the power and
-  drop figures and the bump table above will change.
-* The two shift-mode false paths at the partition's lane FIFO crossings rest
-  on their written reason, that the synchronizers are on no chain, and have
-  no proof or testbench assertion yet.
 * Power and drop rest on the SRAMs' stated power, and every path that touches
-  an SRAM is timed on its typical view under a 10% derate.
-* The top's VSS grid reaches up to 0.024 um past the notch's edges on M1 to
-  M7, as listed under `Lanes and the packet engine`_.
+  an SRAM is timed on its typical view under a 10% derate, so both are
+  estimates.
+* The VSS rail on the notch's floor straddles it by 9 nm, as the rails do at
+  the die's edges, and its via stacks to M5 reach 23 nm past it on M3 to M5.
+  The abstract's obstructions include these shapes (see `Lanes and the
+  packet engine`_).
 * A scan capture is not constrained (see `Scan`_).

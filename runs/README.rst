@@ -109,6 +109,76 @@ dash means the stage did not produce the figure.
      - \-
      - 0
      - 6,681
+   * - ir-grid1
+     - work tree
+     - tdec_top
+     - routed on the new grid, power and ir only
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+   * - top-grid2
+     - work tree
+     - tdec_top
+     - routed, notch cleared, sign-off without drc and function checks
+     - +0.076
+     - 0
+     - +0.001
+     - 0
+     - 0
+     - 6,712
+   * - top-grid4
+     - work tree
+     - tdec_top
+     - routed, scan_en branch and register retune, same checks
+     - +0.112
+     - 0
+     - +0.003
+     - 0
+     - 0
+     - 6,709
+   * - top-grid5
+     - bec6f0e
+     - tdec_top
+     - routed, repeated scan_en branch, same checks
+     - +0.147
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 6,687
+   * - release-chan
+     - ab72ed0
+     - tdec_chan
+     - clean make signoff, whole sign-off: SIGNOFF PASS
+     - +0.095
+     - 0
+     - +0.012
+     - \-
+     - 0
+     - 5,935
+   * - release-top
+     - ab72ed0
+     - tdec_top
+     - clean make signoff, whole sign-off: SIGNOFF PASS
+     - +0.147
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 6,687
+   * - release-chan-bars
+     - ab72ed0
+     - tdec_chan
+     - signoff --release on the clean run: SIGNOFF PASS
+     - +0.095
+     - 0
+     - +0.012
+     - \-
+     - 0
+     - 5,935
 
 The trial is recorded in `trial.rst <trial.rst>`_. The top's routed runs are recorded in
 `top_first_route.rst <top_first_route.rst>`_, `top_clock_eco.rst <top_clock_eco.rst>`_ and
@@ -121,3 +191,9 @@ its adjusted capacity still had free tracks), and the runs without a commit were
 uncommitted work tree. The partition's clock ECO is recorded in `chan_eco.rst <chan_eco.rst>`_
 and the project's own checks after it in `checks.rst <checks.rst>`_. The top's run on the final
 layouts is in `top_signoff_final.rst <top_signoff_final.rst>`_.
+The new power grid and the margins it moved are recorded in `top_grid.rst <top_grid.rst>`_,
+the shift-mode exception proof in `shift_exceptions.rst <shift_exceptions.rst>`_, the
+surviving mutants in `mutants.rst <mutants.rst>`_, the hand-off views in `views.rst
+<views.rst>`_ and the release in `release.rst <release.rst>`_. The top-grid runs checked
+placement, grid, routing, parasitics, slack, corners, electrical, clocks, constraints, power
+and ir, not drc or the function checks; the release runs checked everything.

@@ -8,7 +8,8 @@ its GDS after the clock leaf ECO, and the top's final database and merged GDS.
 When either flow writes them again, as ``make signoff`` does, ``make views``
 builds the views again. It then reads every view back and compares the top's
 model with flat timing. The whole target takes about 1.5 minutes on two
-threads, one layout session at a time.
+threads, one layout session at a time. Figures below come from the ``make
+signoff`` run of commit ab72ed0 (the release), unless a table says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +135,8 @@ the routed database, written by ``write_sdc``, with these changes:
        place where the reasons are given.
 
 Worst hold slack of the view netlist, SPEF and SDC of each level, the top with
-the partition's model:
+the partition's model, on the first layout of the new grid (ir-grid1); the
+release figures with the drivers are under *Read back*:
 
 .. list-table::
    :header-rows: 1
@@ -187,34 +189,34 @@ less the model asks than flat timing, in ps.
      - Optimism in the timer
    * - 40 lane inputs
      - setup / hold
-     - -34.6 / 118.4
-     - -33.7 / 119.1
+     - -32.6 / 116.5
+     - -31.8 / 117.2
      - -0.9 / -0.7
      - -0.9 / -0.7
    * - 5 AXI inputs
      - setup / hold
-     - -261.3 / 429.2
-     - -261.3 / 429.2
+     - -260.3 / 421.0
+     - -260.3 / 421.0
      - 0.0 / 0.0
      - 0.0 / 0.0
    * - 46 register port inputs
      - setup / hold
-     - -245.2 / 398.7
-     - -245.2 / 398.7
+     - -253.9 / 395.1
+     - -253.9 / 395.1
      - 0.0 / 0.0
      - 0.0 / 0.0
    * - 172 AXI outputs
      - late / early
-     - 818.3 / 559.7
-     - 780.3 / 589.0
-     - 30.6 to 38.0 / 29.3 to 36.6
-     - -1.0 to 0.0 / -0.6 to 0.0
+     - 800.9 / 558.9
+     - 763.1 / 588.1
+     - 30.6 to 37.8 / 29.2 to 35.6
+     - -0.7 to 0.0 / -0.6 to 0.0
    * - 33 register port outputs
      - late / early
-     - 736.7 / 590.4
-     - 701.8 / 620.8
-     - 32.8 to 34.9 / 30.5 to 32.8
-     - -0.6 to -0.1 / -0.6 to 0.0
+     - 731.8 / 586.1
+     - 697.1 / 616.3
+     - 32.6 to 34.7 / 30.2 to 32.6
+     - -0.5 to -0.1 / -0.6 to -0.1
 
 .. list-table:: FF
    :header-rows: 1
@@ -227,34 +229,34 @@ less the model asks than flat timing, in ps.
      - Optimism in the timer
    * - 40 lane inputs
      - setup / hold
-     - -32.5 / 86.7
-     - -31.8 / 87.0
+     - -30.8 / 84.6
+     - -30.1 / 84.9
      - -0.7 / -0.4 to -0.3
      - -0.7 / -0.4 to -0.3
    * - 5 AXI inputs
      - setup / hold
-     - -177.3 / 262.4
-     - -177.3 / 262.4
+     - -172.9 / 256.3
+     - -172.9 / 256.3
      - 0.0 / 0.0
      - 0.0 / 0.0
    * - 46 register port inputs
      - setup / hold
-     - -160.8 / 236.7
-     - -160.8 / 236.7
+     - -167.8 / 235.6
+     - -167.8 / 235.6
      - 0.0 / 0.0
      - 0.0 / 0.0
    * - 172 AXI outputs
      - late / early
-     - 454.8 / 323.6
-     - 433.7 / 340.4
-     - 17.5 to 21.2 / 16.8 to 20.8
-     - -0.6 to 0.1 / -0.4 to 0.0
+     - 444.4 / 320.8
+     - 423.7 / 337.5
+     - 17.3 to 20.7 / 16.7 to 20.3
+     - -0.6 to 0.0 / -0.4 to 0.0
    * - 33 register port outputs
      - late / early
-     - 390.7 / 325.2
-     - 372.1 / 342.0
-     - 17.5 to 18.6 / 16.8 to 17.8
-     - -0.2 to 0.0 / -0.3 to 0.0
+     - 390.5 / 324.3
+     - 371.9 / 341.2
+     - 17.7 to 18.6 / 16.8 to 17.7
+     - -0.3 to 0.0 / -0.3 to 0.0
 
 The AXI and register port inputs reach the top's own registers, and their
 model arcs equal flat timing. The lane inputs reach the partitions' capture
@@ -278,7 +280,7 @@ leaves part of the outline open, and on one that blocks the notch more than
     abstract tdec_chan: 162.324 x 162.270 um, 160 signal pins
     views_check tdec_chan: pass
     [INFO ODB-0227] LEF file: build/views/tdec_top/tdec_top.lef, created 1 library cells
-    netlist tdec_top: 41210 instances, 8 of them macros, 367 ports
+    netlist tdec_top: 41381 instances, 8 of them macros, 367 ports
     supply pin VDD (POWER): 107 shapes on M9
     supply pin VSS (GROUND): 108 shapes on M9
     abstract tdec_top: 581.040 x 336.420 um, 367 signal pins
@@ -303,19 +305,18 @@ and FF, and every one times setup and hold paths::
 
     timing tdec_chan func SS setup: worst slack 86.6 ps
     timing tdec_chan func FF hold: worst slack 11.2 ps
-    timing tdec_top func SS setup: worst slack -449.4 ps
-    timing tdec_top func FF setup: worst slack -65.3 ps
-    timing tdec_top shift FF hold: worst slack 2.8 ps
+    timing tdec_chan shift FF hold: worst slack 4.6 ps
+    timing tdec_top func SS setup: worst slack 129.6 ps
+    timing tdec_top func SS hold: worst slack 23.6 ps
+    timing tdec_top func FF hold: worst slack 8.7 ps
+    timing tdec_top shift FF hold: worst slack 5.4 ps
 
-The top's functional setup read +61.4 ps at SS, the figure of the flow's final
-report, until its SDC gained a bound of 350 ps from ``scan_en`` to the
-partitions' pins. The layout was made before that bound. Against the
-partition's model the timer takes the model's setup arc at ``scan_en``
-(458.8 ps at ``u_chan1``, SS) off the bound, so the paths to
-``u_chan0/scan_en`` to ``u_chan3/scan_en`` now miss by up to 449.4 ps at SS
-and 65.3 ps at FF. The bound and the partition's arc are meant to add up to
-the 1000 ps of the port, and read this way they are counted twice. The hold
-figures above do not depend on it.
+The top's figures equal those of the flow's final report at SS. A bound of
+350 ps from ``scan_en`` to the partitions' pins, tried in the top's SDC for one
+layout, made these sessions miss setup by 449.4 ps: the timer takes the
+partition model's setup arc at ``scan_en`` (458.8 ps at SS) off such a bound,
+so the partition's share counted twice. The bound was taken out again, and the
+top feeds those pins on a branch of its own instead (*Top power grid*).
 
 Each check was seen to fail on a bad input: the router's own abstract, which
 blocks the whole die and keeps the edge slivers as supply pins (a failure on
@@ -330,8 +331,6 @@ Open and unchecked
 ------------------
 
 - There is no model of the shift mode.
-- The top's functional SDC misses setup at the partitions' ``scan_en`` pins,
-  as described above.
 - The top's M5 reaches 0.023 um into the notch and 0.023 um below the die's
   lower edge, and the abstract says so. No integration was routed against the
   abstract.

@@ -9,45 +9,48 @@ channel partitions (`tdec_chan`) under an L-shaped top (`tdec_top`).
 
 ![tdec_top, routed](runs/top_layout.png)
 
-The picture is the routed top with its four partitions (commit 0403648,
-`make top-final top-picture`). The notch for the packet engine is at the upper
-right, and the lane pins are on its two inner edges.
+The picture is the routed top with its four partitions (commit ab72ed0,
+`make signoff`). The notch for the packet engine is at the upper right, and
+the lane pins are on its two inner edges.
 
-**Status: not signed off.** Both levels are routed, streamed to GDS and have
-hand-off views. The partition `tdec_chan` is signed off: its whole run ends in
-SIGNOFF PASS. The top is open on its static IR drop, listed under "Open", so
-the block as a whole is not signed off. The top's whole run ends in SIGNOFF
-OPEN with 28 checks passed. RTL is frozen at
-commit 7f375c4 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+**Status: signed off, release 1.0.** One `make signoff` from a clean checkout
+of commit ab72ed0 ended in SIGNOFF PASS for `tdec_chan` and for `tdec_top`, and
+every check of `make checks` passed, per-lane skew at SS and FF included
+([runs/release.rst](runs/release.rst)). RTL is frozen at commit 7f375c4
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 ## Targets
 
 Figures come from the sign-off command (`signoff`) and from the project's own
-checks (`make checks`), on the layouts built from commit 0403648. SS is the
+checks (`make checks`), in the `make signoff` run of commit ab72ed0. SS is the
 slow corner with extracted parasitics and 5% derates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk, partition, setup / hold | 1.176 ns | +95.4 ps at SS / +12.3 ps at FF | sign-off of `tdec_chan` |
-| core_clk, top on the partition's views, setup / hold | 1.176 ns | +129.2 ps / +3.0 ps, worst over modes and corners | sign-off of `tdec_top` |
-| core_clk, flat hierarchy, setup / hold (func) | 1.176 ns | +48.1 ps at SS / +8.0 ps at FF | `make checks`, flat_timing |
-| Shift mode, flat hierarchy, hold | 0 | +14.1 ps at SS / +5.2 ps at FF | `make checks`, flat_timing |
-| core_clk insertion across the hierarchy | at most 595 ps | 525.1 ps | `make checks`, clock_tree |
-| core_clk skew across the hierarchy | at most 100 ps | 90.9 ps | `make checks`, clock_tree |
-| rx_clk insertion / skew | 595 / 80 ps | at most 284.9 / 39.5 ps | `make checks`, clock_tree |
+| core_clk, partition, setup / hold | 1.176 ns | +95.4 ps / +12.3 ps, worst over modes and corners | sign-off of `tdec_chan` |
+| core_clk, top on the partition's views, setup / hold | 1.176 ns | +147.0 ps / +4.3 ps, worst over modes and corners | sign-off of `tdec_top` |
+| core_clk, flat hierarchy, setup / hold (func) | 1.176 ns | +86.6 ps at SS / +8.2 ps at FF | `make checks`, flat_timing |
+| Shift mode, flat hierarchy, hold | 0 | +23.4 ps at SS / +4.7 ps at FF | `make checks`, flat_timing |
+| core_clk insertion across the hierarchy | at most 595 ps | 525.8 ps | `make checks`, clock_tree |
+| core_clk skew across the hierarchy | at most 100 ps | 92.4 ps | `make checks`, clock_tree |
+| rx_clk insertion / skew | 595 / 80 ps | at most 295.4 / 40.4 ps | `make checks`, clock_tree |
 | Lane capture clocks, per lane | within 25 ps | 0.1 ps at SS and FF | [runs/lane_skew.rst](runs/lane_skew.rst) |
-| Lane pin-to-D, per lane | within 30 ps | at most 7.3 ps (SS), 7.1 ps (FF) | [runs/lane_skew.rst](runs/lane_skew.rst) |
-| Gray pointer buses | 1,000 ps, skew 150 ps | 147.2 ps, 35.2 ps | `make checks`, gray_bus |
+| Lane pin-to-D, per lane | within 30 ps | at most 10.7 ps (SS), 10.0 ps (FF) | [runs/lane_skew.rst](runs/lane_skew.rst) |
+| Gray pointer buses | 1,000 ps, skew 150 ps | 147.2 ps, 35.3 ps | `make checks`, gray_bus |
 | Symbol interval of an engine | at most 2 cycles | 2 | top testbench `workload` |
 | Stream switch | at most 16 cycles | 12 | top testbench `workload` |
-| SLVT share | at most 32% | 3.5% partition, 4.2% top | `make checks`, slvt_share |
-| Static IR drop | 1.0% partition, 2.0% top | 0.45% partition; 7.13% top (VDD), open | sign-off |
-| Partition starting utilization | 54% | 54.0% (57.5% routed) | `make checks`, utilization |
+| SLVT share | at most 32% | 3.5% partition, 4.7% top | `make checks`, slvt_share |
+| Static IR drop, partition | 1.0% | 0.45% | sign-off of `tdec_chan` |
+| Static IR drop, top | 2.0% | 0.99% on VDD and VSS | sign-off of `tdec_top` |
+| Static IR drop, both levels | 3% | 1.44% at the worst partition | `make checks`, ir_sum |
+| Power at the workload | none | 252.5 mW, an estimate | sign-off of `tdec_top` |
+| Die area | 26,341 um2 partition, 195,474 um2 top | 26,340 and 195,473 um2 | sign-off goals |
+| Partition starting utilization | 54% | 54.0% | `make checks`, utilization |
 | Partition size | about 26,000 cells | 28,883 synthesized | sign-off of `tdec_chan` |
-| Top size without partitions | about 16,000 cells | 35,964 synthesized | `make top-synth` |
+| Top size without partitions | about 16,000 cells | 35,904 synthesized | `make top-synth` |
 | SRAMs | 28 | 28 | floorplan |
-| Coverage, lines / branches | 90% each | partition 99.7 / 99.5%, top 100 / 99.7% | sign-off, coverage |
-| Mutants caught | 26 of 30, 14 of 20 | partition 27 and 17, top 27 and 18 | sign-off, mutants |
+| Coverage, lines / branches | 90% each | partition 100 / 100%, top 100 / 99.7% | sign-off, coverage |
+| Mutants caught | 26 of 30, 14 of 20 | partition 28 and 17, top 28 and 18 | sign-off, mutants |
 
 The block is larger than the statement's estimate. `ENGINES = 2` is the
 setting nearest the partition estimate (one engine is about 9,000 cells). The
@@ -55,20 +58,31 @@ top holds about 4,400 registers of per-stream state that the specification
 requires (BASE, PITCH, CFG and FRAMES of 32 streams and each stream's copy taken
 at frame start). Nothing was added or cut to reach a size.
 
-## Open
+## Release 1.0
 
-Each open item stands in `signoff/pending` with its figure.
+Closed in this release:
 
-- The top's static drop reads 7.13% on VDD and 6.55% on VSS against its 2.0%
-  share in the whole run, worst inside `u_chan1` at the upper row's left end,
-  with supply bumps on M9 in a 43.2 um checkerboard. Its whole run is
-  otherwise clean: SIGNOFF OPEN with 28 checks passed, `levels` and DRC among
-  them ([runs/top_signoff_final.rst](runs/top_signoff_final.rst)).
-- Two shift-mode false paths inside `scan_clk`, at the partition's lane FIFO
-  crossings, rest on the written reason beside them (the synchronizers are on
-  no chain), with no proof or testbench assertion yet.
+- The top's static drop fell from 7.13% to 0.99% with a power grid and bump
+  map derived from the current path (specification, section *Power grid*;
+  [runs/top_grid.rst](runs/top_grid.rst)).
+- Every false path of the shift constraints is proved on the routed netlists
+  by `make checks` ([runs/shift_exceptions.rst](runs/shift_exceptions.rst)).
+- Hand-off views of both levels come from `make views`
+  ([runs/views.rst](runs/views.rst)), and the integration guide is
+  [doc/integration.rst](doc/integration.rst).
+
+Open, with their reasons:
+
 - Power and IR drop rest on the SRAMs' stated power and their typical-only
-  timing views, so they are estimates.
+  timing views, so they are estimates. The analysis adds a bank's stated
+  3 mW to its Liberty power, which counts 2.4 mW a bank twice.
+- Nine mutants survive, each listed with what it changes and why no test from
+  the specification reaches it ([runs/mutants.rst](runs/mutants.rst)).
+- A scan capture is not constrained in either mode.
+- The register map addresses only 8 streams a channel, so `ENGINES = 3` would
+  need a wider map.
+- The core_clk skew across the hierarchy is 92.4 ps against 100, a margin of
+  7.6 ps, set by the partitions' own trees under the derates.
 
 ## Using the repository
 
@@ -81,10 +95,14 @@ team's synthesis, layout, simulation and equivalence tools named in
 |---|---|
 | `make test` | model self-tests, generated cases against their generator, both testbenches in the simulator |
 | `make ci` | what CI runs: the above checks, the sign-off command's function checks on both levels (with coverage and mutants), the partition's flow through placement with its floorplan check and equivalence proof, and the early checks of both levels |
-| `make signoff` | both levels from the sources to GDS and views, the sign-off command on each, then `make checks` |
-| `make checks` | the project's own measurements, listed under "Targets" |
+| `make signoff` | both levels from the sources to GDS, the sign-off command on each (recording its figures in runs/signoff.csv), the hand-off views, then `make checks` |
+| `make checks` | the project's own measurements, listed under "Targets"; run after `make signoff` |
+| `make views` | the hand-off views of both levels into build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode |
+| `make lane-skew` | the per-lane skew of the flat top at SS and FF, reports in build/checks |
+| `make integration-doc` | the integration guide's pin, lane, supply and exception tables from the final layout |
 
 The specification is in [doc/plan.rst](doc/plan.rst), the interface in
-[doc/interface.rst](doc/interface.rst) and the design review in
-[doc/design_review.rst](doc/design_review.rst). Runs are recorded in
+[doc/interface.rst](doc/interface.rst), the design review in
+[doc/design_review.rst](doc/design_review.rst) and the integration guide in
+[doc/integration.rst](doc/integration.rst). Runs are recorded in
 [runs/](runs/README.rst).
