@@ -179,6 +179,16 @@ dash means the stage did not produce the figure.
      - \-
      - 0
      - 5,935
+   * - release-top-bars
+     - ab72ed0
+     - tdec_top
+     - signoff --release on the clean run: SIGNOFF PASS
+     - +0.147
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 6,687
 
 The trial is recorded in `trial.rst <trial.rst>`_. The top's routed runs are recorded in
 `top_first_route.rst <top_first_route.rst>`_, `top_clock_eco.rst <top_clock_eco.rst>`_ and

@@ -71,6 +71,12 @@ may be open.
 .. code-block:: text
 
    SIGNOFF PASS tdec_chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 3324 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both passed, ``record`` included, which holds each run's figures to those that
+the clean run wrote into ``runs/signoff.csv``.
 
 What was not checked
 --------------------

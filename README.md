@@ -15,7 +15,8 @@ the lane pins are on its two inner edges.
 
 **Status: signed off, release 1.0.** One `make signoff` from a clean checkout
 of commit ab72ed0 ended in SIGNOFF PASS for `tdec_chan` and for `tdec_top`, and
-every check of `make checks` passed, per-lane skew at SS and FF included
+every check of `make checks` passed, per-lane skew at SS and FF included.
+`signoff run --release` then passed on both levels as well
 ([runs/release.rst](runs/release.rst)). RTL is frozen at commit 7f375c4
 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
