@@ -2,6 +2,13 @@
 # Testbench runs in the simulator
 set -uo pipefail
 
+# Take the runs from a list of known misses with --misses FILE
+misses=
+if [ "${1:-}" = "--misses" ]; then
+  misses=$2
+  shift 2
+fi
+
 design=$1
 work=$2
 mkdir -p "$work"
@@ -20,6 +27,19 @@ print("period=%s" % period)
 PY
 )"
 
+# Swap in the known misses and report each as still failing or passing now. A miss's report
+# quotes its first ERROR line, which the default pattern does not match.
+pass_word="pass"
+fail_word="FAIL"
+fail_pattern='BENCH FAIL|[Ee]rror'
+if [ -n "$misses" ]; then
+  [ -r "$misses" ] || { echo "cannot read $misses"; exit 1; }
+  mapfile -t runs < <(grep -v -e '^#' -e '^\s*$' "$misses")
+  pass_word="passes now"
+  fail_word="still fails"
+  fail_pattern="ERROR|$fail_pattern"
+fi
+
 # Add the macro and kit cell models
 printf '%s\n' "${files[@]}" tb/models/*.sv > "$work/files.f"
 
@@ -34,10 +54,10 @@ for run in "${runs[@]}"; do
   last=$(grep -v '^\s*$' "$work/$name.log" | tail -1)
   seconds=$(( $(date +%s) - start ))
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$work/$name.log"; then
-    echo "   pass in ${seconds} s"
+    echo "   $pass_word in ${seconds} s"
     passed=$((passed + 1))
   else
-    echo "   FAIL in ${seconds} s (exit $status): $(grep -m1 -E 'BENCH FAIL|[Ee]rror' "$work/$name.log")"
+    echo "   $fail_word in ${seconds} s (exit $status): $(grep -m1 -E "$fail_pattern" "$work/$name.log")"
     failed=$((failed + 1))
   fi
 done
