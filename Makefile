@@ -15,8 +15,8 @@ include flow/top/integration.mk
 SIGNOFF_OUT := build/signoff
 CI_CHECKS   := lock,design,bench,coverage,mutants
 
-.PHONY: test model-test cases-check bench-chan bench-top ci ci-function-chan ci-function-top \
-  early-chan early-top
+.PHONY: test model-test cases-check bench-chan bench-top bench-top-misses ci ci-function-chan \
+  ci-function-top early-chan early-top
 
 # Reference model
 model-test:
@@ -40,6 +40,7 @@ cases-check:
 # Testbenches in the simulator
 bench-chan: $(call sim_bench_stamp,chan)
 bench-top: $(call sim_bench_stamp,top)
+bench-top-misses: sim-bench-top-misses
 
 test: model-test cases-check bench-chan bench-top
 

@@ -91,6 +91,7 @@
       "+test=abort",
       "+test=faults",
       "+test=frame_switch",
+      "+test=switch_loss",
       "+test=contention +seed=1",
       "+test=core_reset +seed=1",
       "+test=lane_reset +seed=2",

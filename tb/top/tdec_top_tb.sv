@@ -874,6 +874,194 @@ module tdec_top_tb;
     check_results();
   endtask
 
+  // Sync loss around a switch of engine 1
+  localparam int SWITCH_FIRST_IDLE = 10;
+  localparam int SWITCH_LAST_IDLE  = 26;
+  localparam int SWITCH_SHIFT      = 4;
+
+  task automatic test_switch_loss();
+    int cut_stream;
+    int next_stream;
+    int passes;
+    int slot;
+    int bursts;
+    realtime anchor;
+    cut_stream  = 4;
+    next_stream = 5;
+    passes      = 2 * (SWITCH_LAST_IDLE - SWITCH_FIRST_IDLE + 1);
+    power_on_reset();
+    load_case("top_switch_loss");
+    if (expect_frames[cut_stream] != passes || expect_frames[next_stream] != passes) begin
+      fail($sformatf("case top_switch_loss needs %0d frames on streams %0d and %0d", passes, cut_stream, next_stream));
+      return;
+    end
+
+    // Stream 4 loses every frame before its end, so it writes nothing
+    u_axi.planned[cut_stream].delete();
+    u_axi.planned_data[cut_stream].delete();
+    lost_frames[cut_stream]   = passes;
+    stream_status[cut_stream] = 8'h00;
+    check_final_image         = 1'b0;
+
+    // Size one lane slot for the longest packet
+    slot = 0;
+    for (int frame = 0; frame < passes; frame++) begin
+      int size;
+      size = u_lane0.packet_size(u_lane0.packet_position(cut_stream, frame));
+      slot = size > slot ? size : slot;
+      size = u_lane0.packet_size(u_lane0.packet_position(next_stream, frame));
+      slot = size > slot ? size : slot;
+    end
+    apply_registers();
+
+    $display("%0d passes, stream %0d cut %0d to %0d lane cycles after each pair of frames", passes, cut_stream,
+             SWITCH_FIRST_IDLE, SWITCH_LAST_IDLE);
+    bursts = 0;
+    anchor = 0;
+    for (int pass = 0; pass < passes; pass++) begin
+      int idle;
+      int shift;
+      int cut_position;
+      int next_position;
+      string placed;
+      realtime start;
+      idle          = SWITCH_FIRST_IDLE + pass / 2;
+      shift         = pass % 2 == 0 ? 0 : SWITCH_SHIFT;
+      placed        = $sformatf("cut %0d lane cycles after the frames at shift %0d", idle, shift);
+      cut_position  = u_lane0.packet_position(cut_stream, pass);
+      next_position = u_lane0.packet_position(next_stream, pass);
+
+      // Start every pass on one phase of the lane and core clocks, which meet again every 200 core cycles (147 lane
+      // cycles). A lane cycle is 1.36 core cycles, so every second pass shifts the lane by 4 lane cycles against that
+      // phase, and the loss moves by at most one core cycle a pass.
+      if (pass == 0) begin
+        @(negedge rx_clk0);
+        #(0.1ns);
+        anchor = $realtime;
+      end else begin
+        #(anchor + $ceil(($realtime - anchor) / (200 * core_period)) * 200 * core_period - $realtime);
+      end
+      #(shift * rx_period * 1ns);
+
+      // Send a frame of each stream, each ending with its slot, for the engine to decode MCU by MCU in turn
+      u_lane0.insert_idle(slot - u_lane0.packet_size(cut_position));
+      u_lane0.insert_vector_packet(cut_position);
+      u_lane0.insert_idle(slot - u_lane0.packet_size(next_position));
+      u_lane0.insert_vector_packet(next_position);
+
+      // Cut the next frame start of stream 4 after one payload byte by the sop of a packet for disabled stream 7
+      u_lane0.insert_idle(idle);
+      u_lane0.insert_beats({10'h300 | 10'(cut_stream), 10'h201, 10'h200, 10'h210, 10'h2A5});
+      u_lane0.insert_packet(4'h7, 8'h00, 1, 8'h00);
+      lane_cuts[0]++;
+
+      // Wait for the frame of stream 5
+      bursts += frame_bursts(next_stream, pass);
+      start   = $realtime;
+      while (u_axi.next_burst[next_stream] < bursts || !u_lane0.quiet() || !u_axi.idle()) begin
+        @(posedge core_clk);
+        if ($realtime - start > 4us) begin
+          logic [31:0] status;
+          u_regs.read(window_addr(0, STREAM_STATUS_WORD + next_stream), status);
+          fail($sformatf("pass %0d, %s: frame %0d of stream %0d not written within 4 us, STREAM_STATUS %08h", pass,
+                         placed, pass, next_stream, status));
+          return;
+        end
+      end
+      $display("pass %0d, %s: frame %0d of stream %0d written (%0t)", pass, placed, pass, next_stream, $time);
+    end
+    check_results();
+  endtask
+
+  // Sync loss on the switch back to a frame's last MCU
+  // The cut lands exactly on the cycle in which engine 1 switches back to the last MCU of the first frame of stream 4
+  // only with this case's packets, the lane phase of seed 1 and the signed-off core_clk period. A cut one core cycle
+  // earlier or later is abandoned correctly, so retune both numbers together after a change to any of these.
+  localparam int EXACT_LEAD = 4;
+  localparam int EXACT_IDLE = 45;
+
+  task automatic test_switch_loss_exact();
+    int cut_stream;
+    int other_stream;
+    int cut_position;
+    int next_position;
+    int other_position;
+    logic [31:0] count;
+    logic [31:0] status;
+    realtime start;
+    cut_stream   = 4;
+    other_stream = 5;
+    power_on_reset();
+    load_case("top_switch_exact");
+    if (expect_frames[cut_stream] != 2 || expect_frames[other_stream] != 1) begin
+      fail($sformatf("case top_switch_exact needs 2 frames on stream %0d and 1 on stream %0d", cut_stream,
+                     other_stream));
+      return;
+    end
+
+    // Plan and count only the second frame of stream 4
+    plan_stream(cut_stream, 0, '0);
+    lost_frames[cut_stream] = 1;
+    cut_position   = u_lane0.packet_position(cut_stream, 0);
+    next_position  = u_lane0.packet_position(cut_stream, 1);
+    other_position = u_lane0.packet_position(other_stream, 0);
+    apply_registers();
+
+    // Start on a fixed phase of the lane and core clocks
+    @(negedge rx_clk0);
+    #(0.1ns);
+    #(EXACT_LEAD * rx_period * 1ns);
+
+    // Send stream 5 ahead of stream 4, so that the engine takes one MCU of each in turn
+    u_lane0.insert_vector_packet(other_position);
+    u_lane0.insert_vector_packet(cut_position);
+
+    // Cut the next frame start of stream 4 after one payload byte by the sop of a packet for disabled stream 7
+    u_lane0.insert_idle(EXACT_IDLE);
+    u_lane0.insert_beats({10'h300 | 10'(cut_stream), 10'h201, 10'h200, 10'h210, 10'h2A5});
+    u_lane0.insert_packet(4'h7, 8'h00, 1, 8'h00);
+    lane_cuts[0]++;
+    $display("stream %0d cut %0d lane cycles after its first frame", cut_stream, EXACT_IDLE);
+
+    // Wait for the frame of stream 5
+    start = $realtime;
+    while (u_axi.next_burst[other_stream] < u_axi.planned[other_stream].size() || !u_lane0.quiet()
+           || !u_axi.idle()) begin
+      @(posedge core_clk);
+      if ($realtime - start > 2us) begin
+        fail($sformatf("frame 0 of stream %0d not written within 2 us", other_stream));
+        return;
+      end
+    end
+    $display("frame 0 of stream %0d written (%0t)", other_stream, $time);
+
+    // Check that the abandoned frame is not counted
+    u_regs.read(window_addr(0, FRAME_COUNT_WORD + cut_stream), count);
+    $display("FRAME_COUNT of stream %0d is %0d after the cut", cut_stream, count);
+    if (count != 0) begin
+      fail($sformatf("FRAME_COUNT of stream %0d is %0d after its frame was cut on the switch back, expected 0",
+                     cut_stream, count));
+    end
+
+    // Send the next frame of stream 4, which must be decoded and written
+    u_lane0.insert_vector_packet(next_position);
+    start = $realtime;
+    while (u_axi.next_burst[cut_stream] < u_axi.planned[cut_stream].size() || !u_lane0.quiet()
+           || !u_axi.idle()) begin
+      @(posedge core_clk);
+      if ($realtime - start > 1us) begin
+        u_regs.read(window_addr(0, FRAME_COUNT_WORD + cut_stream), count);
+        u_regs.read(window_addr(0, STREAM_STATUS_WORD + cut_stream), status);
+        fail($sformatf("frame 1 of stream %0d not written within 1 us, FRAME_COUNT %0d, STREAM_STATUS %08h",
+                       cut_stream, count, status));
+        break;
+      end
+    end
+    $display("frame 1 of stream %0d sent after the cut, %0d of %0d bursts written (%0t)", cut_stream,
+             u_axi.next_burst[cut_stream], u_axi.planned[cut_stream].size(), $time);
+    check_results();
+  endtask
+
   // Send a probe packet on every lane in the first cycle after a reset
   task automatic probe_lanes(input logic [3:0] lanes, input logic [3:0] stream);
     if (lanes[0]) begin
@@ -1462,6 +1650,8 @@ module tdec_top_tb;
       "regmap":     test_regmap();
       "frame_switch": test_frame_switch();
       "faults":     test_faults();
+      "switch_loss": test_switch_loss();
+      "switch_loss_exact": test_switch_loss_exact();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d register accesses, %0d bursts, %0d beats", u_regs.accesses, u_axi.aw_count, u_axi.w_count);

@@ -135,6 +135,59 @@ module top_lane_driver #(
     end
   endtask
 
+  // Find the packet of a stream by its number
+  function automatic int packet_position(input int stream, input int number);
+    int position;
+    position = -1;
+    for (int n = 0; n <= number; n++) begin
+      position = find_packet(position + 1, stream, 8'h00);
+      if (position < 0) begin
+        break;
+      end
+    end
+    return position;
+  endfunction
+
+  // Header and payload bytes of a packet of the vectors
+  function automatic int packet_size(input int position);
+    logic [7:0] header [4];
+    int bytes;
+    bytes = 0;
+    for (int i = position; i < length && bytes < 4; i++) begin
+      if (entries[i][9]) begin
+        header[bytes] = entries[i][7:0];
+        bytes++;
+      end
+    end
+    return bytes < 4 ? 0 : 4 + int'({header[2], header[3]});
+  endfunction
+
+  // Queue a whole packet of the vectors ahead of them
+  task automatic insert_vector_packet(input int position);
+    int bytes;
+    int total;
+    bytes = 0;
+    total = packet_size(position);
+    for (int i = position; i < length && bytes < total; i++) begin
+      if (entries[i][9]) begin
+        inserted.push_back(entries[i][9:0]);
+        bytes++;
+      end
+    end
+  endtask
+
+  // Queue idle lane cycles
+  task automatic insert_idle(input int cycles);
+    repeat (cycles) begin
+      inserted.push_back(10'h000);
+    end
+  endtask
+
+  // Nothing queued or on the wire
+  function automatic bit quiet();
+    return inserted.size() == 0 && valid === 1'b0;
+  endfunction
+
   // Send the first bytes of a header just before the next packet of the vectors, whose sop cuts it
   task automatic cut_header(input logic [3:0] stream, input int bytes);
     do begin
