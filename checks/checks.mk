@@ -59,7 +59,7 @@ FLAT_INPUTS := $(TOP_OWN)/tdec_top.spef $(if $(filter 1,$(CHAN_VIEW_READY)),,$(C
 define run_check
 	@mkdir -p $(dir $(1))
 	@$(2) > $(1) 2>&1; status=$$?; \
-	  grep -E '^(ir_sum|flat_timing|clock_tree|lane_skew|gray_bus|slvt_share|utilization|xcheck|scan_shift|  SCAN chain|FAIL|note)' $(1); \
+	  grep -E '^(outline|  (gds|abstract) |ir_sum|flat_timing|clock_tree|lane_skew|gray_bus|slvt_share|utilization|xcheck|scan_shift|  SCAN chain|FAIL|note)' $(1); \
 	  if [ $$status -ne 0 ]; then \
 	    grep -qE 'FAIL' $(1) || tail -5 $(1); \
 	    echo "$(basename $(notdir $(1))) failed (exit $$status), log $(1)"; \
@@ -75,7 +75,7 @@ CHAN_CHECKS := check-slvt-chan check-utilization-floorplan check-utilization-pla
   check-shift-exceptions-chan
 TOP_CHECKS := $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),check-flat-timing-$(mode)-$(corner))) \
   check-clock-tree $(foreach corner,$(CHECK_CORNERS),check-lane-skew-$(corner) check-gray-bus-top-$(corner)) \
-  check-slvt-top check-xcheck check-scan-top check-ir-sum check-shift-exceptions-top
+  check-slvt-top check-xcheck check-scan-top check-ir-sum check-shift-exceptions-top check-outline-top
 
 # Say which databases are measured
 checks-source: $(CHAN_OWN)/tdec_chan.spef $(TOP_OWN)/tdec_top.spef
@@ -111,6 +111,15 @@ check-slvt-top:
 # Static drop of both levels added at each partition, from the two levels' sign-off runs
 check-ir-sum:
 	$(call run_check,$(CHECKS_BUILD)/logs/ir_sum.log,python3 checks/ir_sum.py $(SIGNOFF_OUT)/tdec_top $(SIGNOFF_OUT)/tdec_chan)
+
+# Every shape of the top's merged GDS and abstract inside its L, the die less the notch
+# Die and notch corner in um, from the specification's floorplan.
+TOP_OUTLINE   := 581.040 336.420 348.624 185.220
+OUTLINE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+check-outline-top:
+	$(call run_check,$(CHECKS_BUILD)/logs/outline_top.log,$(OUTLINE_PYTHON) checks/outline.py \
+	  build/views/tdec_top/tdec_top.gds build/views/tdec_top/tdec_top.lef tdec_top $(TOP_OUTLINE))
 
 # Partition utilization at the floorplan and after placement
 check-utilization-floorplan:
