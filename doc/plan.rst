@@ -311,6 +311,23 @@ upper partitions and a 12 um top-level strip between ``u_chan0`` and the notch's
 vertical edge, because lane pins on that edge need the horizontal layers that a
 partition blocks.
 
+Every shape of the top lies inside the L, because the notch is the packet
+engine's and chip assembly holds each block's shapes to its outline. A standard
+cell reaches past its row: its gate cut by 22 nm, its M1 rail by 9 nm (half of
+18 nm), and the grid's via stacks from the rails to M5 by up to 23 nm. The
+top's core is therefore inset from the die by one row height, 0.27 um, on every
+side. That is also 5 sites, so the rows stay on both grids. The rows under the
+notch floor end the same 0.27 um below it, at y = 184.950 um, and no row lies
+beside the notch's vertical edge, since the strip between ``u_chan0`` and the
+notch has none. This drops the row on the die's bottom edge and the row under
+the notch floor, and shortens every row that reached the left or right edge: the
+sites after tap insertion fall from 2,994,038 to 2,981,500 (0.4%). The
+partitions keep their places on the die's edges, because each has its own core
+inset 1.08 um in its die. Signal pins stay on the die's and the notch's edges,
+inside the outline, as LEF pins are. The GDS draws the die's outline as the L,
+and the notch's placement blockage, which is needed only while cells are
+placed, is removed from the final database so that the GDS does not carry it.
+
 .. list-table::
    :header-rows: 1
 
@@ -445,6 +462,13 @@ rails within 12 um. No bump is over the notch. The lattice gives 84 VDD and 73
 VSS bumps, 4.8 mA and 5.5 mA each on average. Their positions are listed in the
 *TDEC integration* guide, and the sign-off configuration feeds each bump at
 points 2 um apart on every strap of its rail under the pad.
+
+The core grid counts its strap offsets from the core's corner, 0.27 um inside
+the die's, so each offset is 0.27 um less than its position from the die's
+edge. The straps therefore lie where they would over a core equal to the die,
+and the bump lattice and the drop path above are unchanged. The straps end at
+the core's edges, and the rails and their via stacks end with the rows, 0.25 um
+or more inside the die's edges and the notch floor.
 
 M7 is kept for signals over the top's own logic, the channels and the strip
 under the notch, where its straps stay 21.6 um apart. A partition blocks M1 to

@@ -11,8 +11,8 @@ VIEWS_MODES   := func shift
 # Load outside each output, as set_load in both levels' constraints, in fF
 VIEWS_LOAD := 4
 
-# Notch corner of the top in um, from the floorplan
-VIEWS_TOP_NOTCH := 348.624 185.220
+# Notch corner of the top in um, from the specification's outline
+VIEWS_TOP_NOTCH := $(wordlist 3,4,$(TOP_OUTLINE))
 
 # What the flows last wrote: the partition's views and GDS after its ECO, the top's final database and GDS
 VIEWS_CHAN_DB    := $(CHAN_RESULTS)/6_final.odb
@@ -65,7 +65,7 @@ $(VIEWS_WORK)/top.done: $(VIEWS_WORK)/chan.done $(VIEWS_TOP_DB) $(VIEWS_TOP_GDS)
 	grep -v set_driving_cell constraints/tdec_top.func.sdc > $(VIEWS_WORK)/tdec_top.model.sdc
 	for corner in $(VIEWS_CORNERS); do \
 	  $(call views_session,$(VIEWS_WORK)/tdec_top_$$corner.log,TOP_CORNER=$$corner TOP_DB=$(VIEWS_TOP_DB) \
-	    TOP_CHAN_LIB=$(VIEWS_CHAN)/tdec_chan_$$corner.lib TOP_VIEW_SDC=$(VIEWS_WORK)/tdec_top.model.sdc \
+	    TOP_CHAN_LIB=$(VIEWS_CHAN)/tdec_chan_$$corner.lib TOP_NOTCH="$(VIEWS_TOP_NOTCH)" TOP_VIEW_SDC=$(VIEWS_WORK)/tdec_top.model.sdc \
 	    TOP_OUT=$(VIEWS_TOP) $(call layout_script,flow/top/views.tcl,$(VIEWS_THREADS))); \
 	  echo "tdec_top $$corner views written"; \
 	done

@@ -27,7 +27,13 @@ CHAN_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(TOP_CHAN_LEF))
 DIE_WIDTH := $(shell echo $(CHAN_SIZE) | awk '{printf "%.3f", int((2 * $$1 + 24) / 0.6 / 0.054) * 0.054}')
 DIE_HEIGHT := $(shell echo $(CHAN_SIZE) | awk '{printf "%.3f", int((2 * $$2 + 12) / 0.27) * 0.27}')
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
-export CORE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+
+# Inset the core by one row height, a whole number of sites, on every side. A cell's gate cut reaches
+# 22 nm past its row and the rail vias 23 nm, so rows on the die edge would put shapes outside it.
+TOP_CORE_INSET := 0.27
+export CORE_AREA = $(TOP_CORE_INSET) $(TOP_CORE_INSET) \
+  $(shell echo $(DIE_WIDTH) $(TOP_CORE_INSET) | awk '{printf "%.3f", $$1 - $$2}') \
+  $(shell echo $(DIE_HEIGHT) $(TOP_CORE_INSET) | awk '{printf "%.3f", $$1 - $$2}')
 
 # Floorplan
 export FOOTPRINT_TCL = $(TOP_ROOT)/flow/top/floorplan.tcl

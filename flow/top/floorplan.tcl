@@ -63,6 +63,11 @@ set chan2_x [snap [expr {$chan3_x - 12.0 - $chan_width}] $site_width up]
 puts [format "notch from (%.3f, %.3f) um, upper row at y %.3f um" $notch_x $notch_y $upper_y]
 
 # Place the partitions
+# Their outer edges lie on the die's edges, outside the inset core, which the macro placer refuses,
+# so it gets the die as its area while it places them.
+set inset_core [$block getCoreArea]
+$block setCoreArea $die
+
 # The upper row is mirrored so that its pins face the channel between the rows. The placer puts
 # each partition on the pin tracks, so a channel that comes out over 12 um is narrowed by a track.
 proc place_partition {inst x y orient} {
@@ -89,6 +94,7 @@ while {[channel [dict get $partitions 2] [dict get $partitions 3]] > 12.0} {
 }
 set chan0_x [microns [[[dict get $partitions 0] getBBox] xMin]]
 set chan2_x [microns [[[dict get $partitions 2] getBBox] xMin]]
+$block setCoreArea $inset_core
 
 # Place the banks in a row under the channel, pins facing the logic on their left
 set bank_master [[lindex $banks 0] getMaster]
@@ -105,16 +111,21 @@ foreach inst $banks {
 
 # Rebuild the rows where the top's own cells go
 # Rows are kept only in the L's corner, the channel between the rows and the strip under the notch floor,
-# because the 12 um channels between partitions are too narrow for taps.
+# because the 12 um channels between partitions are too narrow for taps. They stay inside the core,
+# which is inset from the die, and end the same inset below the notch floor.
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set notch_inset [microns [$core yMin]]
 proc row_span {y} {
   upvar chan2_x chan2_x lower_top lower_top upper_y upper_y notch_y notch_y chan0_x chan0_x
-  upvar chan_width chan_width die_width die_width
+  upvar chan_width chan_width core_left core_left core_right core_right notch_inset notch_inset
   if {$y < $lower_top} {
-    return [list 0.0 $chan2_x]
+    return [list $core_left $chan2_x]
   } elseif {$y < $upper_y} {
-    return [list 0.0 $die_width]
-  } elseif {$y < $notch_y} {
-    return [list [expr {$chan0_x + $chan_width}] $die_width]
+    return [list $core_left $core_right]
+  } elseif {$y < $notch_y - $notch_inset} {
+    return [list [expr {$chan0_x + $chan_width}] $core_right]
   }
   return {}
 }

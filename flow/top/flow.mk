@@ -36,7 +36,12 @@ TOP_PLACE_HOOKS := flow/top/scan_stitch.tcl flow/top/place_report.tcl
 TOP_CTS_HOOKS := flow/top/clock_procs.tcl flow/top/clock_trunk.tcl flow/top/clock_balance.tcl
 TOP_ROUTE_HOOKS := $(TOOLS_DIR)/top_route_rules.tcl
 TOP_ECO_HOOKS := flow/top/clock_eco.tcl
-TOP_FINAL_HOOKS := flow/top/final_setup.tcl flow/top/final_report.tcl
+TOP_FINAL_HOOKS := flow/top/final_setup.tcl flow/top/final_report.tcl flow/top/gds_outline.py
+
+# The GDS writer draws the die as a rectangle on the kit's outline layer, which the top's GDS
+# redraws as the L.
+TOP_OUTLINE_LAYER := 235/0
+TOP_GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 TOP_SIGNOFF_OUT := build/signoff/tdec_top
 
@@ -149,7 +154,8 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/final.key
 	  > $(TOP_BUILD)/final.log 2>&1 || { tail -30 $(TOP_BUILD)/final.log; exit 1; }
 	@mkdir -p $(TOP_FINAL)
 	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/tdec_top.def
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/tdec_top.gds
+	$(TOP_GDS_PYTHON) flow/top/gds_outline.py $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/tdec_top.gds tdec_top \
+	  $(TOP_OUTLINE_LAYER) $(wordlist 3,4,$(TOP_OUTLINE))
 	$(call layout,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_THREADS),$(TOP_LAYOUT_WORDS) run \
 	  RUN_SCRIPT=$(abspath flow/top/final_report.tcl)) > $(TOP_BUILD)/final_report.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/final_report.log; exit 1; }

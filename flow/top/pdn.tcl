@@ -10,14 +10,14 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # The M5 pitch is half the M6 one, because each bank draws 3 mW through M4 rails only 0.096 um wide.
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.5
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.23
 # The M6 offset keeps the pair nearest the notch floor wholly below it.
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 21.6 -offset 3.0
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.73
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 21.6 -offset 2.73
 # M8 and M9 carry only power, so they cover about 63% of their area. Each M8 pair sits within
 # 0.4 um of the partitions' M6 supply pins of both rows, so that little current runs along M7.
-add_pdn_stripe -grid top -layer M8 -width 0.85 -spacing 0.5 -pitch 2.7 -offset 0.81
-add_pdn_stripe -grid top -layer M9 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 0.85 -spacing 0.5 -pitch 2.7 -offset 0.54
+add_pdn_stripe -grid top -layer M9 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 0.73
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -40,20 +40,17 @@ if {$corner ne "SS"} {
 puts "Writing the netlist"
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/tdec_top.v
 
-# Find the notch, the one placement blockage, which reaches the die's upper right corner
+# Take the notch from the floorplan's figures
+# The final database no longer has the notch's placement blockage.
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set blockages [$block getBlockages]
-if {[llength $blockages] != 1} {
-  error "expected the notch as the only placement blockage, found [llength $blockages]"
-}
-set notch [[lindex $blockages 0] getBBox]
-if {[$notch xMax] != [$die xMax] || [$notch yMax] != [$die yMax]} {
-  error "the placement blockage does not reach the die's upper right corner"
-}
-set notch_x [$notch xMin]
-set notch_y [$notch yMin]
 set dbu [$block getDbUnitsPerMicron]
+lassign $env(TOP_NOTCH) notch_x notch_y
+set notch_x [expr {round($notch_x * $dbu)}]
+set notch_y [expr {round($notch_y * $dbu)}]
+if {$notch_x <= [$die xMin] || $notch_x >= [$die xMax] || $notch_y <= [$die yMin] || $notch_y >= [$die yMax]} {
+  error "the notch corner lies outside the die"
+}
 puts [format "notch from (%.3f, %.3f) um" [expr {double($notch_x) / $dbu}] [expr {double($notch_y) / $dbu}]]
 
 # Reach recorded for a layer, 0 if none
