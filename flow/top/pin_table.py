@@ -28,7 +28,7 @@ def fail(message):
     sys.exit(1)
 
 
-def parse_def(path):
+def parse_def(path, notch_corner):
     intrusions = []
     notch = None
     units = None
@@ -56,7 +56,7 @@ def parse_def(path):
                 elif text.startswith("NETS "):
                     section = "nets"
                 if section in ("specialnets", "nets") and notch is None:
-                    notch = outline(units, die, blockages)
+                    notch = outline(units, die, notch_corner)
                 continue
             if text.startswith("END "):
                 if section == "pins" and pin:
@@ -94,7 +94,7 @@ def parse_def(path):
                 elif text:
                     fail(f"pin {pin['name'] if pin else '?'}: unread line '{text}'")
 
-            # Collect the placement blockages, one of which is the notch
+            # Collect the placement blockages
             elif section == "blockages":
                 if "PLACEMENT" in text and "RECT" in text:
                     points = [tuple(int(value) for value in point) for point in POINT.findall(text)]
@@ -144,14 +144,13 @@ def parse_def(path):
     return units, die, blockages, pins, stripes, intrusions
 
 
-def outline(units, die, blockages):
+def outline(units, die, notch_corner):
     if len(die) != 2:
-        fail(f"the die area has {len(die)} points; only a rectangle with a notch blockage is read")
-    (_, _), (right, top) = die
-    corner = [points for points in blockages if len(points) == 2 and points[1] == (right, top)]
-    if len(corner) != 1:
-        fail("no placement blockage reaches the die's upper right corner, so the notch is unknown")
-    notch_x, notch_y = corner[0][0]
+        fail(f"the die area has {len(die)} points; only a rectangle is read")
+    (left, bottom), (right, top) = die
+    notch_x, notch_y = (round(value * units) for value in notch_corner)
+    if not (left < notch_x < right and bottom < notch_y < top):
+        fail(f"the notch corner {notch_corner} lies outside the die")
     return {name: value / units for name, value in
             (("right", right), ("top", top), ("notch_x", notch_x), ("notch_y", notch_y))}
 
@@ -390,6 +389,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the top's pin, lane and supply tables from its DEF")
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF of the top")
     parser.add_argument("--power", required=True, help="sign-off configuration with the [power] sources")
+    parser.add_argument("--notch", type=float, nargs=2, required=True, metavar=("X", "Y"),
+                        help="notch corner in um, from the specification's outline")
     parser.add_argument("--pad", type=float, default=16.0, help="bump pad size in um, to group the feed points")
     parser.add_argument("--out", required=True, help="folder for the generated pages")
     args = parser.parse_args()
@@ -400,8 +401,8 @@ def main():
         fail(f"no DEF at {path}")
     print(f"pin_table: reading {path}")
     digest = hashlib.sha256(path.read_bytes()).hexdigest()
-    units, die, blockages, pins, stripes, intrusions = parse_def(path)
-    box = outline(units, die, blockages)
+    units, die, blockages, pins, stripes, intrusions = parse_def(path, args.notch)
+    box = outline(units, die, args.notch)
     print(f"pin_table: die {box['right']:.3f} x {box['top']:.3f} um, notch from "
           f"({box['notch_x']:.3f}, {box['notch_y']:.3f}), {len(pins)} pins")
     print(f"pin_table: {len(intrusions)} wires or vias reach into the notch")
