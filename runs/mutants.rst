@@ -9,7 +9,10 @@ scan-mode capture in each bench now catches it. The other nine change no port
 in any run of their bench. Three of them change no output under any input with
 ``scan_en`` low, three only break a reset or handshake rule of the interface
 before they can show, two move an output by a cycle that the interface leaves
-open, and one needs an abort placed on a single cycle of a stream switch.
+open, and one needs an abort placed on a single cycle of a stream switch. A
+later run, ``test=switch_loss`` (below), places the abort on that cycle. The
+drawn mutant still changes no output there, and the run found a fault of the
+engine on the cycle before it.
 
 Both checks were run again with the same draw::
 
@@ -189,18 +192,20 @@ Numbers are those of each level's ``mutants.csv``.
        for a read whose acknowledge the reset discards.
      - Equivalent under the register port's handshake. No test.
    * - tdec_top, control, 100
-     - ``tdec_engine_limits.sv:94``, channel 0, engine 1
-     - ``rst || clear`` stuck at 0 for ``unit_busy`` and ``unit_step``, so a
-       switch no longer stops a table derivation in progress.
-     - A new switch normally starts long after the derivation has ended, and
-       its word 11 restarts the units. The outputs change only when a stream
-       loses sync in the one cycle that makes the next switch read word 11
-       while the old derivation is at step 7. That step then sets
-       ``table_ready`` early, and the new stream's first DC code must be
-       longer than 8 bits, or its first AC code longer than 12 bits, to be
-       looked up in limits not yet derived.
-     - Not caught. The top's register port gives no cycle control of the
-       abort. Open.
+     - ``tdec_engine_limits.sv:94``, channel 0, engine 1, unit 1
+     - ``rst || clear`` stuck at 0 for ``unit_busy`` and ``unit_step`` of
+       unit 1, so a switch no longer stops that unit's derivation of table 1
+       (luma AC) and table 3 (chroma AC).
+     - ``test=switch_loss`` reaches the cycle that the change needs: in its
+       pass 12 the new switch reads word 11 while the old derivation of unit 1
+       is at step 7, which sets ``table_ready[1]`` 8 cycles early. Nothing
+       reads it early. Every block starts with a DC symbol, whose lookup waits
+       for ``table_ready[0]`` of unit 0, and unit 0 runs the new derivation in
+       step with unit 1. So table 1 is complete before its first lookup, and
+       table 3 before the first chroma DC lookup has passed.
+     - Not caught, and equivalent under the engine's symbol order. The same
+       change in unit 0 (luma DC) is caught by ``test=switch_loss``. Kept in
+       the draw.
 
 Every remaining survivor was also switched on in every run of its level's
 bench with a monitor that printed, with its ``core_clk`` cycle, each quad
@@ -286,10 +291,95 @@ run ran other checks beside the bench, so only the simulated time compares
 directly. Simulated time is summed from the rounded finish times in the logs,
 so the channel's capture (about 0.2 us) does not show.
 
+Sync loss across a switch
+-------------------------
+
+``test=switch_loss`` of the top bench (case ``top_switch_loss``) runs streams 4
+and 5 on engine 1 of channel 0, one frame of each a pass, and then cuts the
+next frame start of stream 4 by a new packet start, so that stream 4 loses
+sync. The cut moves by at most one core cycle a pass: the lane and core clocks
+meet every 200 core cycles, a lane cycle is 1.36 core cycles, and every second
+pass shifts the lane by 4 lane cycles. Every MCU of stream 5 after its first
+starts with a luma DC code of 9 or 12 bits. The run checks stream 5's bursts,
+beats and counters against the reference and expects nothing from stream 4. It
+takes about 1 s in the simulator.
+
+A monitor, bound in for this study and not part of the bench, printed the
+cycles that the 34 passes reached, with T0 the switch back to stream 4 and
+``loss`` the first cycle in which the engine sees sync low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Passes
+     - Loss
+     - Next switch to stream 5
+   * - 0 to 10
+     - T0 - 8 to T0 - 1
+     - none, stream 4 is abandoned before its switch
+   * - 11
+     - T0
+     - T0 + 27 (see the known miss below)
+   * - 12 to 20
+     - T0 + 1 to T0 + 6
+     - T0 + 8, with word 11 read at T0 + 10 while the old derivation is at
+       step 7
+   * - 21 to 33
+     - T0 + 7 to T0 + 15
+     - T0 + 9 to T0 + 20
+
+The change of mutant 100 in unit 0 was tried on a copy of the RTL and fails
+the run at pass 12::
+
+   ERROR: pass 12, cut 16 lane cycles after the frames at shift 0: frame 12 of stream 5 not written within 4 us, STREAM_STATUS 00000307 (15215000)
+   BENCH FAIL
+
+The drawn mutant is in unit 1. With it, the monitor shows ``table_ready[1]``
+set at the word 11 read of pass 12 (core cycle 9687) instead of at cycle 9696,
+and the first lookup of the new stream at cycle 9696 in both, after
+``table_ready[0]``. The bench's output is the same line for line. Its
+``mutants/runs/100.log.cmd`` of the sign-off run shows the last run that it
+tried, ``test=workload``, passing.
+
+The cycles were traced in the simulator. The run anchors its passes on a lane
+clock edge after the register set-up, and the sign-off's own build of the bench
+reaches that edge about 289 ns earlier, so its passes 11 and 12 finish at other
+times than in the simulator. The mutants check builds the bench on its own
+netlist, whose pass times match the simulator's within 2 ns. A change of the
+switch or decode timing by more than about 7 cycles would move the window off
+the needed cycles without any failure.
+
+Known miss
+~~~~~~~~~~
+
+Pass 11 of ``test=switch_loss`` places the loss exactly on the switch cycle T0.
+The engine then sends stream 4's abort quad and still decodes one more MCU of
+the abandoned frame, whose quads the top discards. ``switch_loss`` passes
+there, since its frames of stream 4 are longer. ``test=switch_loss_exact``
+(case ``top_switch_exact``) uses 2-MCU frames, so that the extra MCU is the
+frame's last, and then sends the next frame of stream 4. It fails on the RTL::
+
+   ERROR: FRAME_COUNT of stream 4 is 1 after its frame was cut on the switch back, expected 0 (5755000)
+   ERROR: frame 1 of stream 4 not written within 1 us, FRAME_COUNT 1, STREAM_STATUS 00000001 (6925000)
+
+The switch to the stream starts on ``ready``, which uses the registered sync,
+while ``lost`` of the same cycle (``tdec_engine.sv``, the abandon branch of the
+frame state) already closes the frame. The switch goes ahead, the engine never
+finalizes, and it decodes one more MCU. When that MCU is the frame's last, the
+frame end counts the frame and pops the end mark of the next frame, which is
+then never decoded. This breaks the rule of the specification that a loss of
+sync abandons the frame at once. The RTL is frozen, so the run is listed in
+``tb/top/known_misses.txt`` and run by ``make bench-top-misses``, not in the
+sign-off bench list. Two changes, each tried on a copy of the RTL, make both
+runs pass: no abandon on the cycle in which a switch to the stream starts, or
+``ready`` gated by the live sync.
+
 Not done
 --------
 
 Survivors 94 and 102 of the channel and 100 of the top are still survivors.
+``test=switch_loss_exact`` fails on the frozen RTL, and the fault that it
+shows is open.
 The gate-level runs were not repeated, so the scan-mode capture and the faster
 counter reads have not yet run on a netlist. The keep entries for the three
 equivalent survivors are not in the sign-off configuration.
