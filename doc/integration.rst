@@ -10,8 +10,8 @@ it. Its ports, formats and registers are described in the *TDEC interface*
 document, and its structure in the *TDEC specification*.
 
 Unless a table says otherwise, the figures come from the layouts built from
-commit ab72ed0, the layouts of the runs release-chan and release-top in the
-*Runs* table (the release).
+commit 6d09510, the layouts of the runs release-1.1-chan and release-1.1-top
+in the *Runs* table (release 1.1).
 SS is the slow corner and FF the fast one, both with extracted parasitics and
 the constraints' 5% early and late derates. Each table names the command or
 run that produced its figures.
@@ -107,9 +107,9 @@ pins of the vertical edge.
 The block uses every layer from M1 to M9 over the whole L, so the parent routes
 nothing across it. You connect to the block only at its signal pins on the
 left edge, the bottom edge and the notch's two inner edges, and at its supply
-bumps on M9. The notch is yours for the packet engine. The block's pins end on
-the notch's edges, and only a few VSS supply shapes reach a few nanometres past
-them (see `Lanes and the packet engine`_).
+bumps on M9. The notch is yours for the packet engine. Every shape of the
+block, in the GDS and in the abstract, lies inside the L, and the block's pins
+end on the notch's edges.
 
 Pins
 ----
@@ -169,71 +169,53 @@ the earliest early one. The limits apply at SS.
      - Limits at SS
    * - ``core_clk``
      - 39,108
-     - 525.8
-     - 92.4
-     - 353.8
-     - 87.8
+     - 525.6
+     - 91.2
+     - 353.1
+     - 85.4
      - 595, 100
    * - ``rx_clk0``
      - 181
-     - 192.0
-     - 29.1
-     - 120.3
-     - 16.9
+     - 192.9
+     - 29.3
+     - 121.4
+     - 17.1
      - 595, 80
    * - ``rx_clk1``
      - 181
-     - 295.4
+     - 294.1
      - 40.4
-     - 181.7
+     - 181.5
      - 23.8
      - 595, 80
    * - ``rx_clk2``
      - 181
-     - 180.6
+     - 180.4
      - 27.9
-     - 113.6
+     - 113.5
      - 16.1
      - 595, 80
    * - ``rx_clk3``
      - 181
-     - 181.1
-     - 28.0
-     - 114.0
-     - 16.2
+     - 179.2
+     - 27.8
+     - 112.9
+     - 16.1
      - 595, 80
 
 The SS column equals the clock check of ``make checks`` on the same layouts,
-recorded in *Release 1.0*. Plan your chip clock for at most 595 ps of
-``core_clk`` insertion into the block. At SS the block stays 69.2 ps below
-that and 7.6 ps below its 100 ps skew limit, and both extremes of the skew lie
+recorded in *Release 1.1*. Plan your chip clock for at most 595 ps of
+``core_clk`` insertion into the block. At SS the block stays 69.4 ps below
+that and 8.8 ps below its 100 ps skew limit, and both extremes of the skew lie
 inside partitions. The trunk reaches the four partitions' ``core_clk`` pins
-259.9 to 260.4 ps after the block's pin, at SS without the derate (final
+259.8 to 261.3 ps after the block's pin, at SS without the derate (final
 report of ``make top-final``).
 
 The clock check does not cover ``cfg_clk`` and ``scan_clk``. For them, and for
 ``core_clk``, the sign-off reports the mean arrival at the block's own port
 registers, which is also the reference of the port budgets below.
 
-.. list-table:: Mean clock arrival at the port registers, in ps (run top-final-signoff, on the layout before the power grid rework; the view SDC of ``make views`` carries the release's references)
-   :header-rows: 1
-
-   * - Clock
-     - Mode
-     - SS
-     - FF
-   * - ``core_clk``
-     - functional
-     - 475.2
-     - 284.6
-   * - ``cfg_clk``
-     - functional
-     - 467.0
-     - 265.3
-   * - ``scan_clk``
-     - shift
-     - 498.6
-     - 298.0
+.. include:: integration_arrivals.rst
 
 Port budgets
 ------------
@@ -315,8 +297,8 @@ The packet engine must:
   backpressure (*TDEC interface*, section *Pacing*).
 * Keep ``rx_clkN`` running while a lane or core reset is released, since the
   lane side leaves reset on its edges.
-* Keep its own shapes spaced from the block's shapes that reach past the
-  notch's edges, listed below.
+* Keep its own shapes at the technology's spacing from the block's pins on the
+  notch's edges. No other shape of the block reaches the notch's edges.
 
 The pins follow the packet engine's lane order, with lane 0 above lane 1 on the
 vertical edge and lane 2 left of lane 3 on the floor, each lane above its
@@ -333,19 +315,19 @@ order. The tables are generated with the pin tables.
      - Pin-to-D spread FF
      - Capture clock spread SS and FF
    * - 0
+     - 2.2
      - 1.6
-     - 1.3
      - 0.1
    * - 1
-     - 10.7
-     - 10.0
+     - 8.9
+     - 7.4
      - 0.1
    * - 2
-     - 1.3
-     - 1.1
+     - 3.0
+     - 2.0
      - 0.1
    * - 3
-     - 1.2
+     - 1.1
      - 0.8
      - 0.1
    * - limit
@@ -393,7 +375,7 @@ No order of release is required. Lane N is taken up again at most 8
 register access during a core reset is acknowledged only once the core domain
 has left reset, and ``reg_req`` must stay low during a cfg reset. The full
 rules are in the *TDEC interface*, section *Resets*. In the run
-release-top the top testbench's ``core_reset``, ``lane_reset``,
+release-1.1-top the top testbench's ``core_reset``, ``lane_reset``,
 ``cfg_reset`` and ``reset_all`` runs pass, and the flat timing of ``make
 checks`` meets every reset's recovery check within its 1,000 ps bound. The four-state run of ``make checks`` holds
 every reset for 50 ns and finds no unknown control output after it.
@@ -462,23 +444,23 @@ partition's own worst drop (``check-ir-sum`` of ``make checks``).
      - 1.0%
      - 0.45% (2.83 mV)
      - 0.45% (2.83 mV)
-     - release-chan
+     - release-1.1-chan
    * - ``tdec_top``, partitions' power included
      - 2.0%
      - 0.99% (6.24 mV)
      - 0.99% (6.24 mV)
-     - release-top
+     - release-1.1-top
    * - both levels, worst partition
      - 3.0%
      - 1.44%
      - 1.44%
-     - ``make checks`` of the release
+     - ``make checks`` of release 1.1
 
 The top's worst points are the supply nodes of ``u_chan0`` (VDD) and
 ``u_chan2`` (VSS). The analysis draws a partition's current from the middle of
 its M6 pins, so a partition's centre line is where its drop is read.
 
-.. list-table:: Power at SS in the top testbench's workload run, all 32 streams (run release-top)
+.. list-table:: Power at SS in the top testbench's workload run, all 32 streams (run release-1.1-top)
    :header-rows: 1
 
    * - Part
@@ -612,8 +594,12 @@ Open items
 * Power and drop rest on the SRAMs' stated power, and every path that touches
   an SRAM is timed on its typical view under a 10% derate, so both are
   estimates.
-* The VSS rail on the notch's floor straddles it by 9 nm, as the rails do at
-  the die's edges, and its via stacks to M5 reach 23 nm past it on M3 to M5.
-  The abstract's obstructions include these shapes (see `Lanes and the
-  packet engine`_).
+* A stream that loses sync in exactly the cycle in which its engine switches
+  back to it is not abandoned at once. The engine sends the stream's abort
+  quad and then decodes one more MCU of the abandoned frame, whose quads the
+  top discards. When that MCU is the frame's last, FRAME_COUNT counts the
+  abandoned frame, and a frame start of the same stream that arrives during
+  that MCU is lost, so its frame is never decoded. A loss one cycle earlier or
+  later is handled as specified. The RTL of this release is that of 1.0, which
+  has this fault.
 * A scan capture is not constrained (see `Scan`_).
