@@ -189,6 +189,66 @@ dash means the stage did not produce the figure.
      - 0
      - 0
      - 6,687
+   * - top-1.0-rebuild
+     - 7847244
+     - tdec_top
+     - clean make signoff of the 1.0 layout: SIGNOFF PASS, outline check failed (31,753 shapes)
+     - +0.147
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 6,687
+   * - top-outline
+     - a481c33
+     - tdec_top
+     - routed, inset core, sign-off without the function checks
+     - +0.115
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 6,703
+   * - release-1.1-chan
+     - 6d09510
+     - tdec_chan
+     - clean make signoff, whole sign-off: SIGNOFF PASS
+     - +0.095
+     - 0
+     - +0.012
+     - \-
+     - 0
+     - 5,935
+   * - release-1.1-top
+     - 6d09510
+     - tdec_top
+     - clean make signoff, whole sign-off: SIGNOFF PASS
+     - +0.115
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 6,703
+   * - release-1.1-chan-bars
+     - 6d09510
+     - tdec_chan
+     - signoff --release on the clean run: SIGNOFF PASS
+     - +0.095
+     - 0
+     - +0.012
+     - \-
+     - 0
+     - 5,935
+   * - release-1.1-top-bars
+     - 6d09510
+     - tdec_top
+     - signoff --release on the clean run: SIGNOFF PASS
+     - +0.115
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 6,703
 
 The trial is recorded in `trial.rst <trial.rst>`_. The top's routed runs are recorded in
 `top_first_route.rst <top_first_route.rst>`_, `top_clock_eco.rst <top_clock_eco.rst>`_ and
@@ -204,6 +264,8 @@ layouts is in `top_signoff_final.rst <top_signoff_final.rst>`_.
 The new power grid and the margins it moved are recorded in `top_grid.rst <top_grid.rst>`_,
 the shift-mode exception proof in `shift_exceptions.rst <shift_exceptions.rst>`_, the
 surviving mutants in `mutants.rst <mutants.rst>`_, the hand-off views in `views.rst
-<views.rst>`_ and the release in `release.rst <release.rst>`_. The top-grid runs checked
+<views.rst>`_ and release 1.0 in `release.rst <release.rst>`_. The top's outline
+is recorded in `top_outline.rst <top_outline.rst>`_ and release 1.1 in `release_1_1.rst
+<release_1_1.rst>`_. The top-grid runs checked
 placement, grid, routing, parasitics, slack, corners, electrical, clocks, constraints, power
 and ir, not drc or the function checks; the release runs checked everything.

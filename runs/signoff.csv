@@ -17,16 +17,16 @@ tdec_chan,wire_length_um,378890
 tdec_top,bench_cycles,24957
 tdec_top,bench_stream_switch_cycles,12
 tdec_top,bench_symbol_interval_cycles,2
-tdec_top,cell_area_um2,6686.94
-tdec_top,core_area_um2,107620
+tdec_top,cell_area_um2,6703.4
+tdec_top,core_area_um2,107207
 tdec_top,die_area_um2,195473
 tdec_top,excepted_endpoints,19522
 tdec_top,exceptions,23
-tdec_top,hold_slack_ns,0.00429
+tdec_top,hold_slack_ns,0.00419
 tdec_top,max_delays_ns,1
 tdec_top,period_ns,1.176
-tdec_top,power_mw,252.544
-tdec_top,setup_slack_ns,0.147013
+tdec_top,power_mw,252.453
+tdec_top,setup_slack_ns,0.114987
 tdec_top,synth_cells,35896
 tdec_top,timed_endpoints,49380
-tdec_top,wire_length_um,374542
+tdec_top,wire_length_um,373633

@@ -9,7 +9,9 @@ When either flow writes them again, as ``make signoff`` does, ``make views``
 builds the views again. It then reads every view back and compares the top's
 model with flat timing. The whole target takes about 1.5 minutes on two
 threads, one layout session at a time. Figures below come from the ``make
-signoff`` run of commit ab72ed0 (the release), unless a table says otherwise.
+signoff`` run of commit ab72ed0 (release 1.0), unless a table says otherwise.
+In release 1.1 the top's rows moved off the die's edges and the notch floor,
+and its views no longer reach past the L (*Top outline*).
 
 .. list-table::
    :header-rows: 1
