@@ -11,6 +11,7 @@ include flow/top/flow.mk
 include flow/views.mk
 include checks/shift_exceptions.mk
 include flow/top/integration.mk
+include eco/eco.mk
 
 SIGNOFF_OUT := build/signoff
 CI_CHECKS   := lock,design,bench,coverage,mutants
@@ -63,15 +64,17 @@ ci:
 	@status=0; \
 	  $(MAKE) -k model-test cases-check || status=1; \
 	  $(MAKE) -k -j 3 --output-sync=target ci-function-chan ci-function-top chan-flow || status=1; \
-	  $(MAKE) -k -j 2 --output-sync=target early-chan early-top || status=1; \
+	  $(MAKE) -k -j 4 --output-sync=target early-chan early-top ci-eco-chan ci-eco-top || status=1; \
 	  exit $$status
 
-# Every level from the sources to GDS, the sign-off command on each, then the project's own checks
+# Every level from the sources to GDS as released in 1.1, the ECO of release 1.2 on top of it, the
+# sign-off command on both ECO configurations, then the project's own views and checks of the
+# patched hierarchy. The 1.1 configurations stay runnable: make chan-signoff top-signoff.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory chan-views chan-picture
-	$(MAKE) --no-print-directory chan-signoff
 	$(MAKE) --no-print-directory top-final top-picture
-	$(MAKE) --no-print-directory top-signoff
-	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory -k checks
+	$(MAKE) --no-print-directory eco-top eco-picture
+	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory eco-views
+	$(MAKE) --no-print-directory eco-checks

@@ -109,8 +109,11 @@ check-slvt-top:
 	$(call run_check,$(CHECKS_BUILD)/logs/slvt_top.log,python3 checks/slvt_share.py tdec_top $(CHECKS_TOP_DEF))
 
 # Static drop of both levels added at each partition, from the two levels' sign-off runs
+CHECKS_SIGNOFF_TOP  ?= $(SIGNOFF_OUT)/tdec_top
+CHECKS_SIGNOFF_CHAN ?= $(SIGNOFF_OUT)/tdec_chan
+
 check-ir-sum:
-	$(call run_check,$(CHECKS_BUILD)/logs/ir_sum.log,python3 checks/ir_sum.py $(SIGNOFF_OUT)/tdec_top $(SIGNOFF_OUT)/tdec_chan)
+	$(call run_check,$(CHECKS_BUILD)/logs/ir_sum.log,python3 checks/ir_sum.py $(CHECKS_SIGNOFF_TOP) $(CHECKS_SIGNOFF_CHAN))
 
 # Every shape of the top's merged GDS and abstract inside its L, the die less the notch
 # Die and notch corner in um, from the specification's floorplan.
@@ -119,7 +122,7 @@ OUTLINE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 check-outline-top:
 	$(call run_check,$(CHECKS_BUILD)/logs/outline_top.log,$(OUTLINE_PYTHON) checks/outline.py \
-	  build/views/tdec_top/tdec_top.gds build/views/tdec_top/tdec_top.lef tdec_top $(TOP_OUTLINE))
+	  $(VIEWS)/tdec_top/tdec_top.gds $(VIEWS)/tdec_top/tdec_top.lef tdec_top $(TOP_OUTLINE))
 
 # Partition utilization at the floorplan and after placement
 check-utilization-floorplan:
@@ -155,10 +158,12 @@ check-lane-skew-%: $(FLAT_INPUTS)
 	$(call run_check,$(CHECKS_BUILD)/logs/lane_skew_$*.log,$(call flat_env,func,$*) \
 	  CHECKS_REPORT=$(CHECKS_BUILD)/lane_skew_$*.rpt $(call layout_script,checks/lane_skew.tcl,$(CHECKS_THREADS)))
 
-# Four-state RTL run of the top
+# Four-state RTL run of the top, from the project's RTL or a patched copy of it
+CHECKS_RTL_ROOT ?= .
+
 check-xcheck:
 	$(call run_check,$(CHECKS_BUILD)/logs/xcheck.log,python3 checks/xcheck.py --out $(CHECKS_BUILD)/xcheck \
-	  --sim "$(CHECKS_RTL_SIM)")
+	  --rtl-root $(CHECKS_RTL_ROOT) --sim "$(CHECKS_RTL_SIM)")
 
 # Scan shift through every chain of each level
 check-scan-chan: $(CHAN_OWN)/tdec_chan.spef

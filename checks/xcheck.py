@@ -12,13 +12,15 @@ import sys
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
+    parser.add_argument("--rtl-root", default=".", help="folder that holds rtl/")
     parser.add_argument("--sim", required=True, help="simulator command with {files}, {top} and {args}")
     options = parser.parse_args()
     os.makedirs(options.out, exist_ok=True)
 
     # List the RTL, the macro models and the bench
     files = []
-    for pattern in ["rtl/common/*.sv", "rtl/chan/*.sv", "rtl/top/*.sv", "tb/models/*.sv", "tb/xcheck/*.sv"]:
+    rtl = [os.path.join(options.rtl_root, f"rtl/{level}/*.sv") for level in ("common", "chan", "top")]
+    for pattern in rtl + ["tb/models/*.sv", "tb/xcheck/*.sv"]:
         found = sorted(glob.glob(pattern))
         if not found:
             print(f"FAIL: no file matches {pattern}")
