@@ -533,6 +533,20 @@ Requests that meet
    * - CFG write disabling a stream that is being decoded
      - the engine abandons the stream at once, sends an abort quad and
        releases it; no state is saved
+   * - Loss of sync or a disable in the cycle in which the engine starts a
+       switch to the stream, whose frame is open
+     - the switch goes on and the engine then abandons the frame without
+       decoding an MCU of it; the abort quad leaves the engine 9 core cycles
+       after the switch decision, later if a context access or quad
+       backpressure holds it
+   * - Loss of sync or a disable in the cycle in which the frame's last MCU
+       retires, or in the next
+     - the frame is complete: all its quads are sent and FRAME_COUNT counts
+       it, and an abort quad of the stream follows them; from the second
+       cycle on, the frame is closed and no abort quad is sent
+   * - Loss of sync within a cycle of a decode error of the stream
+     - as the error alone: one abort quad, ERROR_COUNT counts the error once
+       and FRAME_COUNT does not count the frame
    * - Register access during a core reset
      - not acknowledged until the core domain has left reset, then performed
    * - Register access during a cfg reset

@@ -154,7 +154,9 @@ arrival order from bits 7:0 upwards.
 A code that matches no length, a size out of range, a coefficient or ZRL past
 position 63, or a frame whose payload ends before its last MCU raises a decode
 error. The engine then sends an abort quad, drops the stream without a state
-save and leaves it to resynchronize. After the last MCU of a frame the engine
+save and leaves it to resynchronize. A stream that loses sync in the cycle in
+which a switch to it starts is loaded first and then dropped in the same way,
+before any of its MCUs is decoded. After the last MCU of a frame the engine
 skips to the frame-end mark. The stream format has no byte stuffing or markers.
 
 Dequantizer
