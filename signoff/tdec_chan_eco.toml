@@ -27,13 +27,20 @@ except = [
 ]
 reason = "the gates of the old register inputs that the patch leaves without loads are removed"
 
+# Bounds of the patch, derived in its run record: 144 cone gates and up to 16 sizing buffers,
+# the 80 gates listed above, and the 440 nets whose pins change with a tenth more for the
+# neighbours that the detailed router moves
 [[goal]]
 figure = "cells_added"
-max = 600
+max = 160
 
 [[goal]]
 figure = "cells_removed"
-max = 600
+max = 80
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
