@@ -19,3 +19,21 @@ sim-bench-top:
 sim-bench-top-misses:
 	@echo "== tdec_top known misses in the simulator"
 	tools/run_bench.sh --misses tb/top/known_misses.txt design.json $(SIM_BUILD)/top_misses
+
+# Release 1.2: both patched benches on the patched RTL, and the runs that show the fault on the
+# 1.1 RTL, where they fail
+.PHONY: sim-bench-eco sim-bench-eco-1.1
+
+sim-bench-eco: eco-src
+	@echo "== patched testbenches on the patched RTL"
+	@status=0; \
+	  tools/run_bench.sh $(ECO_BUILD)/tdec_chan.json $(SIM_BUILD)/eco_chan || status=1; \
+	  tools/run_bench.sh $(ECO_BUILD)/tdec_top.json $(SIM_BUILD)/eco_top || status=1; \
+	  exit $$status
+
+sim-bench-eco-1.1: eco-src
+	@echo "== fault runs of the patched testbenches on the 1.1 RTL"
+	@status=0; \
+	  tools/run_bench.sh --misses eco/fault_runs.chan.txt $(ECO_BUILD)/tdec_chan_rtl11.json $(SIM_BUILD)/eco11_chan || status=1; \
+	  tools/run_bench.sh --misses eco/fault_runs.top.txt $(ECO_BUILD)/tdec_top_rtl11.json $(SIM_BUILD)/eco11_top || status=1; \
+	  exit $$status
