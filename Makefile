@@ -16,7 +16,7 @@ include eco/eco.mk
 SIGNOFF_OUT := build/signoff
 CI_CHECKS   := lock,design,bench,coverage,mutants
 
-.PHONY: test model-test cases-check bench-chan bench-top bench-top-misses ci ci-function-chan \
+.PHONY: test model-test cases-check bench-chan bench-top bench-top-misses bench-eco bench-eco-1.1 ci ci-function-chan \
   ci-function-top early-chan early-top
 
 # Reference model
@@ -42,6 +42,8 @@ cases-check:
 bench-chan: $(call sim_bench_stamp,chan)
 bench-top: $(call sim_bench_stamp,top)
 bench-top-misses: sim-bench-top-misses
+bench-eco: sim-bench-eco
+bench-eco-1.1: sim-bench-eco-1.1
 
 test: model-test cases-check bench-chan bench-top
 

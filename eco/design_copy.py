@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Design description of the patched copy
 
-    design_copy.py COPY DESCRIPTION OUT.json
+    design_copy.py COPY DESCRIPTION OUT.json [RTL_ROOT]
 
-Reads DESCRIPTION from the patched copy COPY and writes it with its RTL and bench files pointing
-into COPY. Data, specification, model and flow stay those of the project.
+Reads DESCRIPTION from the patched copy COPY and writes it with its bench files pointing into
+COPY, and its RTL files into RTL_ROOT (COPY by default, "." for the project's own RTL). Data,
+specification, model and flow stay those of the project.
 """
 
 import json
@@ -14,8 +15,9 @@ import sys
 
 def main():
     copy, description, out = sys.argv[1:4]
+    rtl_root = sys.argv[4] if len(sys.argv) > 4 else copy
     design = json.load(open(os.path.join(copy, description)))
-    design["files"] = [os.path.join(copy, path) for path in design["files"]]
+    design["files"] = [os.path.normpath(os.path.join(rtl_root, path)) for path in design["files"]]
     design["bench"]["files"] = [os.path.join(copy, path) for path in design["bench"]["files"]]
     with open(out, "w") as handle:
         json.dump(design, handle, indent=2)

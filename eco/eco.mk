@@ -45,6 +45,8 @@ $(ECO_BUILD)/src.done: $(ECO_BUILD)/src.key
 	done
 	python3 eco/design_copy.py $(ECO_SRC) design.json $(ECO_BUILD)/tdec_top.json
 	python3 eco/design_copy.py $(ECO_SRC) designs/tdec_chan.json $(ECO_BUILD)/tdec_chan.json
+	python3 eco/design_copy.py $(ECO_SRC) design.json $(ECO_BUILD)/tdec_top_rtl11.json .
+	python3 eco/design_copy.py $(ECO_SRC) designs/tdec_chan.json $(ECO_BUILD)/tdec_chan_rtl11.json .
 	@touch $@
 
 # Synthesis of the patched partition
