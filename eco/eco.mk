@@ -73,14 +73,14 @@ $(ECO_CHAN)/cones.tcl: $(ECO_CHAN_NETLIST) $(CHAN_BUILD)/eco.done flow/chan/eco_
 eco-chan: $(ECO_CHAN)/patch.done
 
 $(ECO_CHAN)/patch.key: eco-stamps $(ECO_CHAN)/cones.tcl
-	$(call chan_stamp,$(TOOL_VERSIONS) $(ECO_THREADS) $(ECO_SETUP_MARGIN),$(ECO_CHAN)/cones.tcl \
+	$(call chan_stamp,$(TOOL_VERSIONS) $(ECO_THREADS) $(ECO_SETUP_MARGIN) $(CHAN_DONT_USE),$(ECO_CHAN)/cones.tcl \
 	  $(CHAN_BUILD)/eco.key flow/chan/eco_patch.tcl flow/chan/final.tcl)
 
 $(ECO_CHAN)/patch.done: $(ECO_CHAN)/patch.key
 	@echo "== tdec_chan functional ECO"
 	@mkdir -p $(ECO_CHAN_RESULTS) $(ECO_CHAN_REPORTS) $(ECO_CHAN_FINAL) $(ECO_CHAN_WORK)/logs/asap7/tdec_chan/base
 	ECO_START_DB=$(CHAN_RESULTS)/6_final.odb ECO_CONES=$(ECO_CHAN)/cones.tcl ECO_SDC=$(CHAN_SDC) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPORTS=$(ECO_CHAN_REPORTS) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_DONT_USE="$(CHAN_DONT_USE)" ECO_REPORTS=$(ECO_CHAN_REPORTS) \
 	  ECO_OUT_DB=$(ECO_CHAN_RESULTS)/6_final.odb ECO_OUT_DEF=$(ECO_CHAN_RESULTS)/6_final.def \
 	  $(call layout_script,flow/chan/eco_patch.tcl,$(ECO_THREADS)) \
 	  > $(ECO_CHAN)/patch.log 2>&1 || { tail -20 $(ECO_CHAN)/patch.log; exit 1; }

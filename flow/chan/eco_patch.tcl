@@ -195,8 +195,13 @@ foreach inst $new_insts {
   }
 }
 
-# Legalize the new gates alone
-proc hold_start_cells {block start_status hold} {
+# Legalize the new gates alone, and keep repair to them and the nets that they touch
+proc hold_start_cells {block start_status touched hold} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+      $net setDoNotTouch $hold
+    }
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $start_status $name]} {
@@ -210,12 +215,14 @@ proc hold_start_cells {block start_status hold} {
     }
   }
 }
-hold_start_cells $block $start_status 1
+hold_start_cells $block $start_status $touched 1
 detailed_placement
 
-# Size and buffer the new gates against the clock, with every start cell held
+# Size and buffer the new gates against the clock, with every start cell held, from the cells
+# that the flow's repairs may use
 # The synthesized cones carry no placement, and the longest runs from a context read through
 # eight new gates into a segment flag.
+set_dont_use $env(ECO_DONT_USE)
 set ::clock_tree_built 1
 read_sdc $env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -227,7 +234,7 @@ repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN) -sequence {size buffer
   -copy_registers off
 report_worst_slack -max -digits 1
 detailed_placement
-hold_start_cells $block $start_status 0
+hold_start_cells $block $start_status $touched 0
 global_connect
 
 # Collect the new cells and the nets they touch
