@@ -116,20 +116,23 @@ $(ECO_CHAN)/views.done: $(ECO_CHAN)/patch.done flow/chan/views.tcl
 	done
 	@touch $@
 
-# The top's 1.1 layout, unchanged, streamed again with the patched partition's GDS
+# The top's 1.1 layout, unchanged: its DEF read against the patched partition's abstract and
+# written again, and its GDS streamed again with the partition's new GDS
 ECO_TOP_WORDS = DONT_USE_CELLS="$(TOP_DONT_USE)" TOP_CHAN_LEF=$(abspath $(ECO_CHAN_VIEWS)/tdec_chan.lef) \
   TOP_CHAN_LIB=$(abspath $(ECO_CHAN_VIEWS)/tdec_chan_SS.lib) TOP_CHAN_LIB_FAST=$(abspath $(ECO_CHAN_VIEWS)/tdec_chan_FF.lib) \
   TOP_CHAN_GDS=$(abspath $(ECO_CHAN_FINAL)/tdec_chan.gds) TOP_GDS_ALLOW_EMPTY="$(TOP_GDS_ALLOW_EMPTY)"
 
 eco-top: $(ECO_TOP)/final.done
 
-$(ECO_TOP)/final.done: $(ECO_CHAN)/views.done $(TOP_BUILD)/final.done flow/top/gds_outline.py
+$(ECO_TOP)/final.done: $(ECO_CHAN)/views.done $(TOP_BUILD)/final.done flow/top/gds_outline.py flow/top/eco_def.tcl
 	@echo "== tdec_top GDS with the patched partition"
 	@mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_FINAL) $(ECO_TOP_WORK)/logs/asap7/tdec_top/base
 	cp $(TOP_RESULTS)/6_final.def $(ECO_TOP_RESULTS)/6_final.def
 	$(call layout,$(TOP_CONFIG),$(ECO_TOP_WORK),$(TOP_THREADS),$(ECO_TOP_WORDS) do-gds) \
 	  > $(ECO_TOP)/gds.log 2>&1 || { tail -30 $(ECO_TOP)/gds.log; exit 1; }
-	cp $(TOP_FINAL)/tdec_top.def $(ECO_TOP_FINAL)/tdec_top.def
+	ECO_CHAN_LEF=$(ECO_CHAN_VIEWS)/tdec_chan.lef ECO_START_DEF=$(TOP_FINAL)/tdec_top.def \
+	  ECO_OUT_DEF=$(ECO_TOP_FINAL)/tdec_top.def $(call layout_script,flow/top/eco_def.tcl,1) \
+	  > $(ECO_TOP)/def.log 2>&1 || { tail -20 $(ECO_TOP)/def.log; exit 1; }
 	$(TOP_GDS_PYTHON) flow/top/gds_outline.py $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_FINAL)/tdec_top.gds tdec_top \
 	  $(TOP_OUTLINE_LAYER) $(wordlist 3,4,$(TOP_OUTLINE))
 	@touch $@
