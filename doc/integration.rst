@@ -594,12 +594,8 @@ Open items
 * Power and drop rest on the SRAMs' stated power, and every path that touches
   an SRAM is timed on its typical view under a 10% derate, so both are
   estimates.
-* A stream that loses sync in exactly the cycle in which its engine switches
-  back to it is not abandoned at once. The engine sends the stream's abort
-  quad and then decodes one more MCU of the abandoned frame, whose quads the
-  top discards. When that MCU is the frame's last, FRAME_COUNT counts the
-  abandoned frame, and a frame start of the same stream that arrives during
-  that MCU is lost, so its frame is never decoded. A loss one cycle earlier or
-  later is handled as specified. The RTL of this release is that of 1.0, which
-  has this fault.
+* A stream that loses sync in the cycle in which its last MCU retires, or in
+  the next, is counted in FRAME_COUNT with all its quads, and an abort quad
+  of the stream then follows them (the interface, *Requests that meet*). How
+  the top treats an abort quad after a complete frame was not checked.
 * A scan capture is not constrained (see `Scan`_).

@@ -542,8 +542,8 @@ Requests that meet
    * - Loss of sync or a disable in the cycle in which the frame's last MCU
        retires, or in the next
      - the frame is complete: all its quads are sent and FRAME_COUNT counts
-       it, and an abort quad of the stream follows them; from the second
-       cycle on, the frame is closed and no abort quad is sent
+       it, and an abort quad of the stream follows them; a loss two or more
+       cycles later finds the frame closed, and no abort quad is sent
    * - Loss of sync within a cycle of a decode error of the stream
      - as the error alone: one abort quad, ERROR_COUNT counts the error once
        and FRAME_COUNT does not count the frame

@@ -374,12 +374,18 @@ sign-off bench list. Two changes, each tried on a copy of the RTL, make both
 runs pass: no abandon on the cycle in which a switch to the stream starts, or
 ``ready`` gated by the live sync.
 
+Release 1.2 closes the fault with the first change, as a functional ECO of the
+partition (``runs/eco_1_2.rst``). Its configurations run ``switch_loss_exact``
+in the top bench's sign-off list and a new channel run, ``switch_loss``, that
+places the loss on the switch cycle. On the 1.1 RTL both still fail, and
+``make bench-top-misses`` keeps running ``switch_loss_exact`` there.
+
 Not done
 --------
 
 Survivors 94 and 102 of the channel and 100 of the top are still survivors.
-``test=switch_loss_exact`` fails on the frozen RTL, and the fault that it
-shows is open.
+``test=switch_loss_exact`` fails on the frozen RTL of 1.1, and the ECO of
+release 1.2 closes the fault that it shows.
 The gate-level runs were not repeated, so the scan-mode capture and the faster
 counter reads have not yet run on a netlist. The keep entries for the three
 equivalent survivors are not in the sign-off configuration.
