@@ -3,6 +3,10 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := test
 
+# The top's supply sources, which the integration guide's tables read, are in its shared
+# sign-off settings
+INTEGRATION_TOML ?= signoff/tdec_top.common.toml
+
 include tools/tools.mk
 include tools/sim.mk
 include checks/checks.mk

@@ -162,7 +162,7 @@ eco-checks: $(ECO_TOP)/final.done
 
 eco-integration-doc:
 	$(MAKE) --no-print-directory INTEGRATION_DEF=$(ECO_TOP_FINAL)/tdec_top.def \
-	  INTEGRATION_TOML=signoff/tdec_top_eco.toml INTEGRATION_REPORT=$(SIGNOFF_OUT)/tdec_top_eco/report.json \
+	  INTEGRATION_REPORT=$(SIGNOFF_OUT)/tdec_top_eco/report.json \
 	  integration-doc
 
 # Sign-off of the patched partition, then of the top with its views
