@@ -27,7 +27,7 @@ def main():
     if not path.is_file():
         fail(f"no sign-off report {path}")
     report = json.loads(path.read_text())
-    if report.get("name") != "tdec_top" or report.get("not_run"):
+    if report.get("top") != "tdec_top" or report.get("not_run"):
         fail(f"{path} is not a whole run of tdec_top (not run: {report.get('not_run')})")
     if report.get("checks", {}).get("clocks", {}).get("status") != "pass":
         fail(f"the clocks check of {path} did not pass")
