@@ -25,7 +25,7 @@ ECO_SETUP_MARGIN := 80
 
 ECO_LIBS := $(ASAP7_LIB_DIR)/asap7sc7p5t_*_SS_nldm_*.lib* $(ASAP7_LIB_DIR)/fakeram*.lib
 
-.PHONY: eco-src eco-chan eco-chan-views eco-top eco-views eco-checks eco-signoff eco-integration-doc \
+.PHONY: eco-src eco-chan eco-chan-views eco-top eco-views eco-checks eco-signoff eco-integration-doc eco-integration-clocks \
   eco-picture eco-stamps ci-eco-chan ci-eco-top
 
 eco-stamps:
@@ -159,6 +159,9 @@ eco-views: $(ECO_TOP)/final.done
 
 eco-checks: $(ECO_TOP)/final.done
 	$(MAKE) --no-print-directory $(ECO_CHECK_WORDS) -k checks
+
+eco-integration-clocks:
+	$(MAKE) --no-print-directory $(ECO_CHECK_WORDS) INTEGRATION_BUILD=$(ECO_BUILD)/integration integration-clocks
 
 eco-integration-doc:
 	$(MAKE) --no-print-directory INTEGRATION_DEF=$(ECO_TOP_FINAL)/tdec_top.def \
