@@ -10,8 +10,9 @@ it. Its ports, formats and registers are described in the *TDEC interface*
 document, and its structure in the *TDEC specification*.
 
 Unless a table says otherwise, the figures come from the layouts built from
-commit 6d09510, the layouts of the runs release-1.1-chan and release-1.1-top
-in the *Runs* table (release 1.1).
+commit 18ef323, the layouts of the runs release-1.2-chan and release-1.2-top
+in the *Runs* table (release 1.2: the partition after its ECO, under the top of
+release 1.1).
 SS is the slow corner and FF the fast one, both with extracted parasitics and
 the constraints' 5% early and late derates. Each table names the command or
 run that produced its figures.
@@ -119,7 +120,7 @@ and on M5 along the bottom edge and the notch's floor. The left edge holds
 ``core_clk``, ``cfg_clk``, their resets, the scan ports and the register port,
 the bottom edge the AXI master, and the notch's edges the lanes with their
 clocks and resets. The tables are generated from the final DEF by
-``make integration-doc``.
+``make eco-integration-doc``.
 
 .. include:: integration_pins.rst
 
@@ -157,7 +158,7 @@ Insertion is the latest late arrival at a register or SRAM clock pin, counted
 from the clock pin, across both levels. Skew is that latest late arrival less
 the earliest early one. The limits apply at SS.
 
-.. list-table:: Insertion and skew in the functional mode, in ps (``make integration-clocks``)
+.. list-table:: Insertion and skew in the functional mode, in ps (``make eco-integration-clocks``)
    :header-rows: 1
 
    * - Clock
@@ -169,10 +170,10 @@ the earliest early one. The limits apply at SS.
      - Limits at SS
    * - ``core_clk``
      - 39,108
-     - 525.6
-     - 91.2
-     - 353.1
-     - 85.4
+     - 526.6
+     - 91.6
+     - 353.3
+     - 85.5
      - 595, 100
    * - ``rx_clk0``
      - 181
@@ -204,9 +205,9 @@ the earliest early one. The limits apply at SS.
      - 595, 80
 
 The SS column equals the clock check of ``make checks`` on the same layouts,
-recorded in *Release 1.1*. Plan your chip clock for at most 595 ps of
-``core_clk`` insertion into the block. At SS the block stays 69.4 ps below
-that and 8.8 ps below its 100 ps skew limit, and both extremes of the skew lie
+recorded in *Release 1.2*. Plan your chip clock for at most 595 ps of
+``core_clk`` insertion into the block. At SS the block stays 68.4 ps below
+that and 8.4 ps below its 100 ps skew limit, and both extremes of the skew lie
 inside partitions. The trunk reaches the four partitions' ``core_clk`` pins
 259.8 to 261.3 ps after the block's pin, at SS without the derate (final
 report of ``make top-final``).
@@ -375,7 +376,7 @@ No order of release is required. Lane N is taken up again at most 8
 register access during a core reset is acknowledged only once the core domain
 has left reset, and ``reg_req`` must stay low during a cfg reset. The full
 rules are in the *TDEC interface*, section *Resets*. In the run
-release-1.1-top the top testbench's ``core_reset``, ``lane_reset``,
+release-1.2-top the top testbench's ``core_reset``, ``lane_reset``,
 ``cfg_reset`` and ``reset_all`` runs pass, and the flat timing of ``make
 checks`` meets every reset's recovery check within its 1,000 ps bound. The four-state run of ``make checks`` holds
 every reset for 50 ns and finds no unknown control output after it.
@@ -444,31 +445,31 @@ partition's own worst drop (``check-ir-sum`` of ``make checks``).
      - 1.0%
      - 0.45% (2.83 mV)
      - 0.45% (2.83 mV)
-     - release-1.1-chan
+     - release-1.2-chan
    * - ``tdec_top``, partitions' power included
      - 2.0%
      - 0.99% (6.24 mV)
      - 0.99% (6.24 mV)
-     - release-1.1-top
+     - release-1.2-top
    * - both levels, worst partition
      - 3.0%
      - 1.44%
      - 1.44%
-     - ``make checks`` of release 1.1
+     - ``make checks`` of release 1.2
 
 The top's worst points are the supply nodes of ``u_chan0`` (VDD) and
 ``u_chan2`` (VSS). The analysis draws a partition's current from the middle of
 its M6 pins, so a partition's centre line is where its drop is read.
 
-.. list-table:: Power at SS in the top testbench's workload run, all 32 streams (run release-1.1-top)
+.. list-table:: Power at SS in the top testbench's workload run, all 32 streams (run release-1.2-top)
    :header-rows: 1
 
    * - Part
      - Power
      - Basis
    * - four partitions
-     - 219.1 mW
-     - 54.78 mW each, from the partition's own sign-off run on the channel
+     - 219.2 mW
+     - 54.79 mW each, from the partition's own sign-off run on the channel
        testbench's ``basic`` run, of which 49.1 mW is its SRAMs' power
    * - four tile-line banks
      - 21.7 mW
@@ -524,7 +525,7 @@ timing views.
 There is no multicycle path. Every false path is a hold-only one
 (``set_false_path -hold``) beside a 1,000 ps ``set_max_delay`` on the same
 paths, so each crossing and asynchronous input keeps a bound. The table is
-generated from the constraint files by ``make integration-doc``.
+generated from the constraint files by ``make eco-integration-doc``.
 
 .. include:: integration_exceptions.rst
 

@@ -14,6 +14,21 @@ tdec_chan,setup_slack_ns,0.095439
 tdec_chan,synth_cells,28883
 tdec_chan,timed_endpoints,40775
 tdec_chan,wire_length_um,378890
+tdec_chan_eco,bench_stream_switch_cycles,12
+tdec_chan_eco,bench_symbol_interval_cycles,2
+tdec_chan_eco,cell_area_um2,5940.07
+tdec_chan_eco,core_area_um2,25643.9
+tdec_chan_eco,die_area_um2,26340.3
+tdec_chan_eco,excepted_endpoints,18733
+tdec_chan_eco,exceptions,18
+tdec_chan_eco,hold_slack_ns,0.012309
+tdec_chan_eco,max_delays_ns,1
+tdec_chan_eco,period_ns,1.176
+tdec_chan_eco,power_mw,54.7883
+tdec_chan_eco,setup_slack_ns,0.09544
+tdec_chan_eco,synth_cells,28860
+tdec_chan_eco,timed_endpoints,40775
+tdec_chan_eco,wire_length_um,381730
 tdec_top,bench_cycles,24957
 tdec_top,bench_stream_switch_cycles,12
 tdec_top,bench_symbol_interval_cycles,2
@@ -30,3 +45,19 @@ tdec_top,setup_slack_ns,0.114987
 tdec_top,synth_cells,35896
 tdec_top,timed_endpoints,49380
 tdec_top,wire_length_um,373633
+tdec_top_eco,bench_cycles,24957
+tdec_top_eco,bench_stream_switch_cycles,12
+tdec_top_eco,bench_symbol_interval_cycles,2
+tdec_top_eco,cell_area_um2,6703.4
+tdec_top_eco,core_area_um2,107207
+tdec_top_eco,die_area_um2,195473
+tdec_top_eco,excepted_endpoints,19522
+tdec_top_eco,exceptions,23
+tdec_top_eco,hold_slack_ns,0.00419
+tdec_top_eco,max_delays_ns,1
+tdec_top_eco,period_ns,1.176
+tdec_top_eco,power_mw,252.481
+tdec_top_eco,setup_slack_ns,0.114987
+tdec_top_eco,synth_cells,35896
+tdec_top_eco,timed_endpoints,49380
+tdec_top_eco,wire_length_um,373633
