@@ -503,8 +503,8 @@ Channel register map (word index w in the window):
 
 A CTX_CMD write is acknowledged only once its access is done, so the busy bit
 reads 0 to the host. A commit is refused, and leaves the context unchanged,
-while the stream is enabled or busy. Neither a commit nor a refusal changes the staging register.
- A load is always performed; the state word of an active
+while the stream is enabled or busy. Neither a commit nor a refusal changes the
+staging register. A load is always performed, and the state word of an active
 stream may be stale.
 
 PERF counts, for each engine, the largest number of cycles from the retiring of
