@@ -11,7 +11,10 @@ model with flat timing. The whole target takes about 1.5 minutes on two
 threads, one layout session at a time. Figures below come from the ``make
 signoff`` run of commit ab72ed0 (release 1.0), unless a table says otherwise.
 In release 1.1 the top's rows moved off the die's edges and the notch floor,
-and its views no longer reach past the L (*Top outline*).
+and its views no longer reach past the L (*Top outline*). The views of release
+1.2 are those of the patched hierarchy, which ``make eco-views`` writes into
+``build/eco/views`` with the same reads and comparisons; in the clean run of
+commit 18ef323 every read-back and both comparisons passed.
 
 .. list-table::
    :header-rows: 1
