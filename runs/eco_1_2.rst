@@ -9,7 +9,7 @@ open, never rose. The engine sent the abort quad, decoded one more MCU of the
 abandoned frame, and when that MCU was the frame's last, FRAME_COUNT counted
 the frame and the stream's next frame was lost. Release 1.2 fixes it by a
 functional ECO on the routed 1.1 partition. ``rtl/``, ``constraints/`` and the
-1.1 flow scripts are unchanged, so ``make`` still rebuilds the 1.1 databases.
+1.1 layout scripts are unchanged, so ``make`` still rebuilds the 1.1 databases.
 
 Choice of fix
 -------------
