@@ -249,6 +249,56 @@ dash means the stage did not produce the figure.
      - 0
      - 0
      - 6,703
+   * - eco-trial-chan
+     - 706b8cb
+     - tdec_chan_eco
+     - ECO with repair not yet held to the patch, whole sign-off: all pass but record
+     - +0.104
+     - 0
+     - +0.012
+     - \-
+     - 0
+     - 5,940
+   * - release-1.2-chan
+     - 18ef323
+     - tdec_chan_eco
+     - clean make signoff, whole sign-off: SIGNOFF PASS
+     - +0.095
+     - 0
+     - +0.012
+     - \-
+     - 0
+     - 5,940
+   * - release-1.2-top
+     - 18ef323
+     - tdec_top_eco
+     - clean make signoff, whole sign-off: SIGNOFF PASS
+     - +0.115
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 6,703
+   * - release-1.2-chan-bars
+     - 18ef323
+     - tdec_chan_eco
+     - signoff --release on the clean run: SIGNOFF PASS
+     - +0.095
+     - 0
+     - +0.012
+     - \-
+     - 0
+     - 5,940
+   * - release-1.2-top-bars
+     - 18ef323
+     - tdec_top_eco
+     - signoff --release on the clean run: SIGNOFF PASS
+     - +0.115
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 6,703
 
 The trial is recorded in `trial.rst <trial.rst>`_. The top's routed runs are recorded in
 `top_first_route.rst <top_first_route.rst>`_, `top_clock_eco.rst <top_clock_eco.rst>`_ and
@@ -266,6 +316,8 @@ the shift-mode exception proof in `shift_exceptions.rst <shift_exceptions.rst>`_
 surviving mutants in `mutants.rst <mutants.rst>`_, the hand-off views in `views.rst
 <views.rst>`_ and release 1.0 in `release.rst <release.rst>`_. The top's outline
 is recorded in `top_outline.rst <top_outline.rst>`_ and release 1.1 in `release_1_1.rst
-<release_1_1.rst>`_. The top-grid runs checked
+<release_1_1.rst>`_. The ECO of release 1.2 is recorded in `eco_1_2.rst <eco_1_2.rst>`_ and
+release 1.2 in `release_1_2.rst <release_1_2.rst>`_; its runs' overflow is that of the 1.1
+global routes, since the ECO routes incrementally. The top-grid runs checked
 placement, grid, routing, parasitics, slack, corners, electrical, clocks, constraints, power
 and ir, not drc or the function checks; the release runs checked everything.
