@@ -97,7 +97,9 @@ stream's next frame was lost.
   144 gates. With 5 buffers of the sizing, 149 cells were added and 80 gates
   left without loads removed, no start cell moved or changed size, no flop was
   added and the clock tree was not touched. The router rerouted 473 nets and
-  ended with 0 violations.
+  ended with 0 violations. [runs/eco_chan_layout.png](runs/eco_chan_layout.png)
+  shows the new cells in red and the removed gates in blue (commit 18ef323,
+  `make eco-picture`).
 - Sign-off has two new configurations, `signoff/tdec_chan_eco.toml` and
   `signoff/tdec_top_eco.toml`, with the locked limits of each level, a
   `[frozen]` table and the ECO's bounds as goals. The top's layout is that of
