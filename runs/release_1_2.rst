@@ -77,5 +77,6 @@ CI
 --
 
 ``.ci/run``, with an empty ``HOME``, passed on a clean clone of commit 18ef323
-in 1,289 s, while the release run shared the machine. It now also applies the
+in 1,289 s, while the release run shared the machine, and on a clean clone of
+commit dc167bb, which adds the records, in 1,269 s. It now also applies the
 patches and runs lock, design and bench on both ECO configurations.
