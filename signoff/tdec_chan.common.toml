@@ -1,4 +1,4 @@
-# tdec_chan: settings shared by the partition's configurations
+# tdec_chan: settings shared by the partition's configurations at both grades
 
 [[macro]]
 name = "fakeram_256x128"
@@ -7,10 +7,6 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tdec_chan.func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -22,22 +18,6 @@ name = "scan_clk"
 modes = ["func"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
-
-# Lane inputs: the window of the top's pins, held at the partition's pins
-[[timing.port]]
-name = "lane_*"
-input_ns = [0.42, 1.18]
-against = "pin"
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-# Quads and control bus: a register slice waits on the top's side
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,5 +1,5 @@
 # tdec_chan: sign-off configuration of the channel partition
-include = ["signoff/tdec_chan.limits.toml", "signoff/tdec_chan.common.toml"]
+include = ["signoff/tdec_chan.limits.toml", "signoff/tdec_chan.modes.toml", "signoff/tdec_chan.common.toml"]
 design = "designs/tdec_chan.json"
 
 [files]

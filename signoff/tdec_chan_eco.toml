@@ -1,5 +1,5 @@
 # tdec_chan_eco: sign-off configuration of the partition after the release 1.2 ECO
-include = ["signoff/tdec_chan.limits.toml", "signoff/tdec_chan.common.toml"]
+include = ["signoff/tdec_chan.limits.toml", "signoff/tdec_chan.modes.toml", "signoff/tdec_chan.common.toml"]
 design = "build/eco/tdec_chan.json"
 
 [files]

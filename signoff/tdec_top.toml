@@ -1,5 +1,5 @@
 # tdec_top: sign-off configuration of the top level
-include = ["signoff/tdec_top.limits.toml", "signoff/tdec_top.common.toml"]
+include = ["signoff/tdec_top.limits.toml", "signoff/tdec_top.modes.toml", "signoff/tdec_top.common.toml"]
 design = "design.json"
 
 # The flow's folder, which a trial layout can replace: -D top_build=FOLDER

@@ -1,5 +1,5 @@
 # tdec_top_eco: sign-off configuration of the top with the release 1.2 partition
-include = ["signoff/tdec_top.limits.toml", "signoff/tdec_top.common.toml"]
+include = ["signoff/tdec_top.limits.toml", "signoff/tdec_top.modes.toml", "signoff/tdec_top.common.toml"]
 design = "build/eco/tdec_top.json"
 
 [files]
