@@ -14,7 +14,11 @@ read_spef $env(CHAN_SPEF)
 
 # Constrain it
 set ::clock_tree_built $tree_built
-read_sdc [file dirname [info script]]/../constraints/tdec_chan.$mode.sdc
+set sdc [file dirname [info script]]/../constraints/tdec_chan.$mode.sdc
+if {$mode eq "func" && [info exists ::env(CHECKS_CHAN_FUNC_SDC)]} {
+  set sdc $::env(CHECKS_CHAN_FUNC_SDC)
+}
+read_sdc $sdc
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -124,13 +124,15 @@ check-outline-top:
 	$(call run_check,$(CHECKS_BUILD)/logs/outline_top.log,$(OUTLINE_PYTHON) checks/outline.py \
 	  $(VIEWS)/tdec_top/tdec_top.gds $(VIEWS)/tdec_top/tdec_top.lef tdec_top $(TOP_OUTLINE))
 
-# Partition utilization at the floorplan and after placement
+# Partition utilization at the floorplan and after placement, the first held to its target in %
+UTIL_TARGET ?= 54.0
+
 check-utilization-floorplan:
-	$(call run_check,$(CHECKS_BUILD)/logs/utilization_floorplan.log,UTIL_STAGE=floorplan \
+	$(call run_check,$(CHECKS_BUILD)/logs/utilization_floorplan.log,UTIL_STAGE=floorplan UTIL_TARGET=$(UTIL_TARGET) \
 	  UTIL_DB=$(CHECKS_CHAN_FLOORPLAN) $(call layout_script,checks/utilization.tcl,$(CHECKS_THREADS)))
 
 check-utilization-placed:
-	$(call run_check,$(CHECKS_BUILD)/logs/utilization_placed.log,UTIL_STAGE=placed \
+	$(call run_check,$(CHECKS_BUILD)/logs/utilization_placed.log,UTIL_STAGE=placed UTIL_TARGET=$(UTIL_TARGET) \
 	  UTIL_DB=$(CHECKS_CHAN_PLACED) $(call layout_script,checks/utilization.tcl,$(CHECKS_THREADS)))
 
 # Gray pointer buses, in the partition alone and in the flat top

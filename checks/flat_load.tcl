@@ -37,7 +37,11 @@ proc all_registers {args} {
     set object
   }
 }
-read_sdc [file dirname [info script]]/../constraints/tdec_top.$mode.sdc
+set sdc [file dirname [info script]]/../constraints/tdec_top.$mode.sdc
+if {$mode eq "func" && [info exists ::env(CHECKS_TOP_FUNC_SDC)]} {
+  set sdc $::env(CHECKS_TOP_FUNC_SDC)
+}
+read_sdc $sdc
 rename all_registers {}
 rename all_registers_flat all_registers
 source [file dirname [info script]]/flat_partitions.sdc

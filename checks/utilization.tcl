@@ -32,11 +32,13 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 set percent [expr {100.0 * $used / $core_area}]
 
-# Hold the starting utilization to 54% within a point, and report the later ones
+# Hold the starting utilization to its target within a point, unless the target is none, and
+# report the later ones
+set target $::env(UTIL_TARGET)
 set line [format "utilization %-9s %5.1f %%  (%.0f um2 of %.0f um2, %d instances)" $stage $percent $used $core_area $instances]
-if {$stage eq "floorplan"} {
-  set verdict [expr {abs($percent - 54.0) <= 1.0 ? "pass" : "FAIL"}]
-  puts "$line  limit 54 +- 1 %  $verdict"
+if {$stage eq "floorplan" && $target ne "none"} {
+  set verdict [expr {abs($percent - $target) <= 1.0 ? "pass" : "FAIL"}]
+  puts "$line  limit $target +- 1 %  $verdict"
   exit [expr {$verdict ne "pass"}]
 }
 puts "$line  no limit"

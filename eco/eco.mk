@@ -85,7 +85,7 @@ $(ECO_CHAN)/patch.done: $(ECO_CHAN)/patch.key
 	  $(call layout_script,flow/chan/eco_patch.tcl,$(ECO_THREADS)) \
 	  > $(ECO_CHAN)/patch.log 2>&1 || { tail -20 $(ECO_CHAN)/patch.log; exit 1; }
 	@grep -E "^(Patch|Removed|New cells|Nets to reroute|Router check|worst slack)" $(ECO_CHAN)/patch.log
-	CHAN_DB=$(ECO_CHAN_RESULTS)/6_final.odb CHAN_OUT=$(ECO_CHAN_FINAL) CHAN_REPORTS=$(ECO_CHAN_REPORTS) \
+	CHAN_DB=$(ECO_CHAN_RESULTS)/6_final.odb CHAN_OUT=$(ECO_CHAN_FINAL) CHAN_REPORTS=$(ECO_CHAN_REPORTS) CHAN_SDC=$(CHAN_SDC) \
 	  $(call layout_script,flow/chan/final.tcl,$(ECO_THREADS)) \
 	  > $(ECO_CHAN)/final.log 2>&1 || { tail -20 $(ECO_CHAN)/final.log; exit 1; }
 	@grep -E "^Router check" $(ECO_CHAN)/final.log

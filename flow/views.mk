@@ -22,6 +22,12 @@ VIEWS_CHAN_GDS   := $(CHAN_FINAL)/tdec_chan.gds
 VIEWS_TOP_DB     := $(TOP_RESULTS)/6_final.odb
 VIEWS_TOP_GDS    := $(TOP_FINAL)/tdec_top.gds
 
+# Constraints of each level and mode, as mode:file
+VIEWS_CHAN_SDCS ?= func:constraints/tdec_chan.func.sdc shift:constraints/tdec_chan.shift.sdc
+VIEWS_TOP_SDCS  ?= func:constraints/tdec_top.func.sdc shift:constraints/tdec_top.shift.sdc
+views_sdc_files = $(foreach pair,$(1),$(lastword $(subst :, ,$(pair))))
+views_sdc_of = $(call views_sdc_files,$(filter $(2):%,$(1)))
+
 VIEWS_KIT_LIBS := $(ASAP7_LIB_DIR)
 VIEWS_KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef
 
@@ -36,16 +42,17 @@ views_session = { $(2); } > $(1) 2>&1 || { tail -20 $(1); exit 1; }
 # Partition: its own flow's views and GDS, and the constraints of both modes
 views-chan: $(VIEWS_WORK)/chan.done
 
-$(VIEWS_WORK)/chan.done: $(VIEWS_CHAN_FILES) $(VIEWS_CHAN_GDS) $(VIEWS_CHAN_DB) constraints/tdec_chan.func.sdc \
-    constraints/tdec_chan.shift.sdc flow/views_sdc.tcl flow/views.mk
+$(VIEWS_WORK)/chan.done: $(VIEWS_CHAN_FILES) $(VIEWS_CHAN_GDS) $(VIEWS_CHAN_DB) $(call views_sdc_files,$(VIEWS_CHAN_SDCS)) \
+    flow/views_sdc.tcl flow/views.mk
 	@echo "== tdec_chan hand-off views"
 	@mkdir -p $(VIEWS_CHAN) $(VIEWS_WORK)
 	cp $(VIEWS_CHAN_FILES) $(VIEWS_CHAN_GDS) $(VIEWS_CHAN)/
-	for mode in $(VIEWS_MODES); do \
+	for pair in $(VIEWS_CHAN_SDCS); do \
+	  mode=$${pair%%:*}; \
 	  $(call views_session,$(VIEWS_WORK)/tdec_chan_sdc_$$mode.log,VIEWS_LEVEL=tdec_chan VIEWS_MODE=$$mode \
 	    VIEWS_LIBS="$(VIEWS_KIT_LIBS)/fakeram_256x128.lib $(VIEWS_KIT_LIBS)/fakeram7_64x256.lib" \
 	    VIEWS_DB=$(VIEWS_CHAN_DB) VIEWS_SPEF=$(VIEWS_CHAN)/tdec_chan_@CORNER@.spef \
-	    VIEWS_SOURCE_SDC=constraints/tdec_chan.$$mode.sdc VIEWS_OUT_SDC=$(VIEWS_CHAN)/tdec_chan.$$mode.sdc \
+	    VIEWS_SOURCE_SDC=$${pair#*:} VIEWS_OUT_SDC=$(VIEWS_CHAN)/tdec_chan.$$mode.sdc \
 	    $(call layout_script,flow/views_sdc.tcl,$(VIEWS_THREADS))); \
 	  echo "tdec_chan $$mode constraints written"; \
 	done
@@ -58,11 +65,11 @@ $(VIEWS_WORK)/chan.done: $(VIEWS_CHAN_FILES) $(VIEWS_CHAN_GDS) $(VIEWS_CHAN_DB) 
 # driver into every arc.
 views-top: $(VIEWS_WORK)/top.done
 
-$(VIEWS_WORK)/top.done: $(VIEWS_WORK)/chan.done $(VIEWS_TOP_DB) $(VIEWS_TOP_GDS) constraints/tdec_top.func.sdc \
-    constraints/tdec_top.shift.sdc flow/top/views.tcl flow/views_sdc.tcl flow/views.mk
+$(VIEWS_WORK)/top.done: $(VIEWS_WORK)/chan.done $(VIEWS_TOP_DB) $(VIEWS_TOP_GDS) $(call views_sdc_files,$(VIEWS_TOP_SDCS)) \
+    flow/top/views.tcl flow/views_sdc.tcl flow/views.mk
 	@echo "== tdec_top hand-off views"
 	@mkdir -p $(VIEWS_TOP) $(VIEWS_WORK)
-	grep -v set_driving_cell constraints/tdec_top.func.sdc > $(VIEWS_WORK)/tdec_top.model.sdc
+	grep -v set_driving_cell $(call views_sdc_of,$(VIEWS_TOP_SDCS),func) > $(VIEWS_WORK)/tdec_top.model.sdc
 	for corner in $(VIEWS_CORNERS); do \
 	  $(call views_session,$(VIEWS_WORK)/tdec_top_$$corner.log,TOP_CORNER=$$corner TOP_DB=$(VIEWS_TOP_DB) \
 	    TOP_CHAN_LIB=$(VIEWS_CHAN)/tdec_chan_$$corner.lib TOP_NOTCH="$(VIEWS_TOP_NOTCH)" TOP_VIEW_SDC=$(VIEWS_WORK)/tdec_top.model.sdc \
@@ -70,11 +77,12 @@ $(VIEWS_WORK)/top.done: $(VIEWS_WORK)/chan.done $(VIEWS_TOP_DB) $(VIEWS_TOP_GDS)
 	  echo "tdec_top $$corner views written"; \
 	done
 	@grep -E "^(notch|M[0-9] reaches|VDD pin|VSS pin)" $(VIEWS_WORK)/tdec_top_SS.log
-	for mode in $(VIEWS_MODES); do \
+	for pair in $(VIEWS_TOP_SDCS); do \
+	  mode=$${pair%%:*}; \
 	  $(call views_session,$(VIEWS_WORK)/tdec_top_sdc_$$mode.log,VIEWS_LEVEL=tdec_top VIEWS_MODE=$$mode \
 	    VIEWS_LIBS="$(VIEWS_KIT_LIBS)/fakeram_256x64.lib $(VIEWS_CHAN)/tdec_chan_@CORNER@.lib" \
 	    VIEWS_DB=$(VIEWS_TOP_DB) VIEWS_SPEF=$(VIEWS_TOP)/tdec_top_@CORNER@.spef \
-	    VIEWS_SOURCE_SDC=constraints/tdec_top.$$mode.sdc VIEWS_OUT_SDC=$(VIEWS_TOP)/tdec_top.$$mode.sdc \
+	    VIEWS_SOURCE_SDC=$${pair#*:} VIEWS_OUT_SDC=$(VIEWS_TOP)/tdec_top.$$mode.sdc \
 	    $(call layout_script,flow/views_sdc.tcl,$(VIEWS_THREADS))); \
 	  echo "tdec_top $$mode constraints written"; \
 	done

@@ -16,7 +16,7 @@ read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram7_64x256.lib
 read_db $env(CHAN_DB)
 set ::clock_tree_built 1
-read_sdc constraints/tdec_chan.func.sdc
+read_sdc $env(CHAN_SDC)
 set_propagated_clock [all_clocks]
 source $env(FLOW_HOME)/platforms/asap7/setRC.tcl
 

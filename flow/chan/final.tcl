@@ -31,7 +31,7 @@ puts "Router check: $markers markers"
 # Time at SS on extracted wires
 puts "Timing at SS"
 set ::clock_tree_built 1
-read_sdc constraints/tdec_chan.func.sdc
+read_sdc $env(CHAN_SDC)
 set_propagated_clock [all_clocks]
 source $env(FLOW_HOME)/platforms/asap7/setRC.tcl
 extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules

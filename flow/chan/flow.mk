@@ -131,7 +131,7 @@ $(CHAN_BUILD)/cts.done: $(CHAN_BUILD)/cts.key
 	@echo "== tdec_chan clock tree"
 	cp $(CHAN_RESULTS)/3_6_place_repair_timing.odb $(CHAN_RESULTS)/3_place.odb
 	$(call layout,$(CHAN_CONFIG),$(CHAN_BUILD),$(CHAN_THREADS),$(CHAN_LAYOUT_WORDS) do-cts)
-	CHAN_DB=$(CHAN_RESULTS)/4_cts.odb CHAN_STAGE=cts CHAN_REPORTS=$(CHAN_REPORTS) \
+	CHAN_DB=$(CHAN_RESULTS)/4_cts.odb CHAN_STAGE=cts CHAN_REPORTS=$(CHAN_REPORTS) CHAN_SDC=$(CHAN_SDC) \
 	  $(call layout_script,flow/chan/clock_report.tcl,$(CHAN_THREADS))
 	@touch $@
 
@@ -161,10 +161,10 @@ $(CHAN_BUILD)/final.done: $(CHAN_BUILD)/final.key
 	$(call layout,$(CHAN_CONFIG),$(CHAN_BUILD),$(CHAN_THREADS),$(CHAN_LAYOUT_WORDS) \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	@mkdir -p $(CHAN_FINAL)
-	CHAN_DB=$(CHAN_RESULTS)/6_final.odb CHAN_OUT=$(CHAN_FINAL) CHAN_REPORTS=$(CHAN_REPORTS) \
+	CHAN_DB=$(CHAN_RESULTS)/6_final.odb CHAN_OUT=$(CHAN_FINAL) CHAN_REPORTS=$(CHAN_REPORTS) CHAN_SDC=$(CHAN_SDC) \
 	  $(call layout_script,flow/chan/final.tcl,$(CHAN_THREADS))
 	cp $(CHAN_RESULTS)/6_final.gds $(CHAN_FINAL)/tdec_chan.gds
-	CHAN_DB=$(CHAN_RESULTS)/6_final.odb CHAN_STAGE=final CHAN_REPORTS=$(CHAN_REPORTS) \
+	CHAN_DB=$(CHAN_RESULTS)/6_final.odb CHAN_STAGE=final CHAN_REPORTS=$(CHAN_REPORTS) CHAN_SDC=$(CHAN_SDC) \
 	  $(call layout_script,flow/chan/clock_report.tcl,$(CHAN_THREADS))
 	@touch $@
 
@@ -180,10 +180,10 @@ $(CHAN_BUILD)/eco.done: $(CHAN_BUILD)/eco.key
 	  > $(CHAN_BUILD)/eco.log 2>&1 || { tail -20 $(CHAN_BUILD)/eco.log; exit 1; }
 	@grep -E "^(Leaf|Parent|Placed|Legalization|Router check)" $(CHAN_BUILD)/eco.log
 	$(call layout,$(CHAN_CONFIG),$(CHAN_BUILD),$(CHAN_THREADS),$(CHAN_LAYOUT_WORDS) do-gds)
-	CHAN_DB=$(CHAN_RESULTS)/6_final.odb CHAN_OUT=$(CHAN_FINAL) CHAN_REPORTS=$(CHAN_REPORTS) \
+	CHAN_DB=$(CHAN_RESULTS)/6_final.odb CHAN_OUT=$(CHAN_FINAL) CHAN_REPORTS=$(CHAN_REPORTS) CHAN_SDC=$(CHAN_SDC) \
 	  $(call layout_script,flow/chan/final.tcl,$(CHAN_THREADS))
 	cp $(CHAN_RESULTS)/6_final.gds $(CHAN_FINAL)/tdec_chan.gds
-	CHAN_DB=$(CHAN_RESULTS)/6_final.odb CHAN_STAGE=final CHAN_REPORTS=$(CHAN_REPORTS) \
+	CHAN_DB=$(CHAN_RESULTS)/6_final.odb CHAN_STAGE=final CHAN_REPORTS=$(CHAN_REPORTS) CHAN_SDC=$(CHAN_SDC) \
 	  $(call layout_script,flow/chan/clock_report.tcl,$(CHAN_THREADS))
 	@touch $@
 

@@ -7,11 +7,12 @@ foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t
   read_lef $platform/$lef.lef
 }
 read_def $env(CHAN_DEF)
+set picture [expr {[info exists env(CHAN_PICTURE)] ? $env(CHAN_PICTURE) : "runs/chan_layout.png"}]
 
 # Draw macros, cells and signal wires, without fill and the power grid
 save_image -resolution 0.25 \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
   -display_option {{Instances/Physical/Fill cell} false} \
-  runs/chan_layout.png
-puts "Wrote runs/chan_layout.png"
+  $picture
+puts "Wrote $picture"

@@ -184,6 +184,8 @@ top-signoff-timing: $(TOP_BUILD)/final.done
 	signoff run signoff/tdec_top.toml --only slack,electrical,clocks --out $(TOP_SIGNOFF_OUT)_timing -j 8
 
 # Layout picture for the documents
+TOP_PICTURE_FILE ?= runs/top_layout.png
+
 top-picture: $(TOP_BUILD)/final.done flow/top/picture.tcl
 	TOP_PICTURE_DEF=$(abspath $(TOP_FINAL)/tdec_top.def) TOP_CHAN_LEF=$(abspath $(TOP_CHAN_LEF)) \
-	  TOP_PICTURE=$(abspath runs/top_layout.png) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/top/picture.tcl
+	  TOP_PICTURE=$(abspath $(TOP_PICTURE_FILE)) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/top/picture.tcl
