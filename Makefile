@@ -16,6 +16,7 @@ include flow/views.mk
 include checks/shift_exceptions.mk
 include flow/top/integration.mk
 include eco/eco.mk
+include grade/grade.mk
 
 SIGNOFF_OUT := build/signoff
 CI_CHECKS   := lock,design,bench,coverage,mutants
