@@ -37,3 +37,13 @@ sim-bench-eco-1.1: eco-src
 	  tools/run_bench.sh --misses eco/fault_runs.chan.txt $(ECO_BUILD)/tdec_chan_rtl11.json $(SIM_BUILD)/eco11_chan || status=1; \
 	  tools/run_bench.sh --misses eco/fault_runs.top.txt $(ECO_BUILD)/tdec_top_rtl11.json $(SIM_BUILD)/eco11_top || status=1; \
 	  exit $$status
+
+# Release 2.0: the release 1.2 benches on the 1.0 GHz grade's RTL, with the grade's clock
+.PHONY: sim-bench-grade
+
+sim-bench-grade: grade-src
+	@echo "== testbenches on the 1.0 GHz grade's RTL"
+	@status=0; \
+	  tools/run_bench.sh $(GRADE_BUILD)/tdec_chan.json $(SIM_BUILD)/grade_chan || status=1; \
+	  tools/run_bench.sh $(GRADE_BUILD)/tdec_top.json $(SIM_BUILD)/grade_top || status=1; \
+	  exit $$status
