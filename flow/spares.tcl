@@ -27,8 +27,8 @@ set clock_net_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $clock
 set clock_net [$block findNet $clock_net_name]
 puts "Spare flops go on clock net $clock_net_name ([dict get $clock_sinks $clock_net_name] flops)"
 
-# Collect the keep-out boxes: every macro and partition with a margin of 10 um
-set margin [expr {10 * $dbu}]
+# Collect the keep-out boxes: every macro and partition with the level's margin
+set margin [expr {int($::env(SPARE_MARGIN) * $dbu)}]
 set blocked {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
