@@ -21,7 +21,7 @@ include grade/grade.mk
 SIGNOFF_OUT := build/signoff
 CI_CHECKS   := lock,design,bench,coverage,mutants
 
-.PHONY: test model-test cases-check bench-chan bench-top bench-top-misses bench-eco bench-eco-1.1 ci ci-function-chan \
+.PHONY: test model-test cases-check bench-chan bench-top bench-top-misses bench-eco bench-eco-1.1 bench-grade ci ci-function-chan \
   ci-function-top early-chan early-top
 
 # Reference model
@@ -49,6 +49,7 @@ bench-top: $(call sim_bench_stamp,top)
 bench-top-misses: sim-bench-top-misses
 bench-eco: sim-bench-eco
 bench-eco-1.1: sim-bench-eco-1.1
+bench-grade: sim-bench-grade
 
 test: model-test cases-check bench-chan bench-top
 
@@ -70,15 +71,27 @@ early-top: $(TOP_NETLIST)
 ci:
 	@status=0; \
 	  $(MAKE) -k model-test cases-check || status=1; \
-	  $(MAKE) -k -j 3 --output-sync=target ci-function-chan ci-function-top chan-flow || status=1; \
-	  $(MAKE) -k -j 4 --output-sync=target early-chan early-top ci-eco-chan ci-eco-top || status=1; \
+	  $(MAKE) -k -j 3 --output-sync=target ci-function-chan ci-function-top grade-chan-flow || status=1; \
+	  $(MAKE) -k -j 4 --output-sync=target grade-early-chan early-top ci-eco-chan ci-eco-top || status=1; \
+	  $(MAKE) -k -j 2 --output-sync=target grade-sdc-check ci-grade-chan ci-grade-top || status=1; \
 	  exit $$status
 
-# Every level from the sources to GDS as released in 1.1, the ECO of release 1.2 on top of it, the
-# sign-off command on both ECO configurations, then the project's own views and checks of the
-# patched hierarchy. The 1.1 configurations stay runnable: make chan-signoff top-signoff.
-.PHONY: signoff
+# The layouts of release 1.2 without their sign-off, then both levels of the 1.0 GHz grade from
+# its sources to GDS, the sign-off command on the grade, and the project's views and checks of the
+# grade's hierarchy
+.PHONY: signoff signoff-1.2
 signoff:
+	$(MAKE) --no-print-directory chan-views
+	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory eco-top
+	$(MAKE) --no-print-directory grade-top grade-picture grade-spares
+	$(MAKE) --no-print-directory grade-signoff
+	$(MAKE) --no-print-directory grade-views
+	$(MAKE) --no-print-directory grade-checks
+
+# Release 1.2: every level as released in 1.1, its ECO, the sign-off command on both ECO
+# configurations, and the project's views and checks of the patched hierarchy
+signoff-1.2:
 	$(MAKE) --no-print-directory chan-views chan-picture
 	$(MAKE) --no-print-directory top-final top-picture
 	$(MAKE) --no-print-directory eco-top eco-picture

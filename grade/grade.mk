@@ -71,7 +71,7 @@ grade-top-place: $(GRADE_BUILD)/src.done
 .PHONY: grade-chan grade-top
 grade-chan: $(GRADE_BUILD)/src.done
 	$(MAKE) --no-print-directory $(GRADE_CHAN_WORDS) chan-views
-grade-top: $(GRADE_BUILD)/src.done
+grade-top: grade-chan
 	$(MAKE) --no-print-directory $(GRADE_TOP_WORDS) top-final
 
 # Layout pictures of both levels
@@ -107,3 +107,21 @@ grade-checks:
 grade-signoff:
 	signoff run signoff/tdec_chan_1g.toml --out $(SIGNOFF_OUT)/tdec_chan_1g -j 8 --record
 	signoff run signoff/tdec_top_1g.toml --out $(SIGNOFF_OUT)/tdec_top_1g -j 8 --record
+
+# Spare cell tables of the specification, from the final layouts; a spare with an open input fails
+.PHONY: grade-spares
+grade-spares:
+	python3 flow/spare_table.py --def $(GRADE_CHAN_BUILD)/final/tdec_chan.def --level tdec_chan --out doc/grade_spares_chan.rst
+	python3 flow/spare_table.py --def $(GRADE_TOP_BUILD)/final/tdec_top.def --level tdec_top --out doc/grade_spares_top.rst
+
+# Checks for CI: the grade's sources on each level, and the partition's constraints and taps on
+# its placed layout
+.PHONY: ci-grade-chan ci-grade-top grade-early-chan
+ci-grade-chan: $(GRADE_BUILD)/src.done
+	signoff run signoff/tdec_chan_1g.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_chan_1g -j 4
+
+ci-grade-top: $(GRADE_BUILD)/src.done
+	signoff run signoff/tdec_top_1g.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top_1g -j 4
+
+grade-early-chan: grade-chan-flow
+	signoff run signoff/tdec_chan_1g.toml --early $(GRADE_CHAN_BUILD)/placed/tdec_chan.def --out $(SIGNOFF_OUT)/early_chan_1g
