@@ -195,6 +195,7 @@ module tdec_chan_reach;
   wire lane_bad_inc = tdec_chan_tb.dut.lane_bad_inc;
 
   wire fifo_wr_push = tdec_chan_tb.dut.u_lane_fifo.wr_push;
+  wire fifo_wr_sop = tdec_chan_tb.dut.u_lane_fifo.wr_data[8];
   wire [4:0] fifo_wr_bin = tdec_chan_tb.dut.u_lane_fifo.wr_bin;
   wire fifo_wr_run = tdec_chan_tb.dut.u_lane_fifo.wr_run;
   wire fifo_rd_pop = tdec_chan_tb.dut.u_lane_fifo.rd_pop;
@@ -518,16 +519,17 @@ module tdec_chan_reach;
   localparam int STAGE_READ = 4;
 
   int pin_entry = -1;
+  int write_entry = -1;
   int byte_stage = STAGE_NONE;
   logic [4:0] byte_slot = '0;
 
+  // Follow the byte by its place in the packet on each side, so that stages added on its way do not matter
   always @(posedge rx_clk) begin
-    if (byte_stage == STAGE_CAPTURE) begin
-      if (fifo_wr_push) begin
+    if (fifo_wr_push) begin
+      write_entry = fifo_wr_sop ? 0 : (write_entry >= 0 ? write_entry + 1 : -1);
+      if (write_entry == TRACK_ENTRY && byte_stage == STAGE_CAPTURE) begin
         byte_stage = STAGE_FIFO;
         byte_slot = fifo_wr_bin;
-      end else begin
-        byte_stage = STAGE_NONE;
       end
     end
     if (lane_valid) begin
@@ -645,8 +647,11 @@ module tdec_chan_reach;
       for (int id = 0; id < CASE_COUNT; id++) begin
         if (case_test[id] == tests[t]) begin
           found++;
-          $display("REACH test=%s case=%s count=%0d%s", tests[t], case_name[id], case_hits[id],
-                   (case_hits[id] < case_need[id]) ? " NOT REACHED" : "");
+          if (case_hits[id] < case_need[id]) begin
+            $display("REACH test=%s case=%s count=%0d NOT REACHED", tests[t], case_name[id], case_hits[id]);
+          end else begin
+            $display("REACH test=%s case=%s count=%0d", tests[t], case_name[id], case_hits[id]);
+          end
         end
       end
       if (found == 0) begin
