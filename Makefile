@@ -17,6 +17,7 @@ include checks/shift_exceptions.mk
 include flow/top/integration.mk
 include eco/eco.mk
 include grade/grade.mk
+include tools/reach.mk
 
 SIGNOFF_OUT := build/signoff
 CI_CHECKS   := lock,design,bench,coverage,mutants
