@@ -43,9 +43,13 @@ grade-sdc-check:
 	@echo "the grade's constraints equal their generator's output"
 
 # Partition flow words: the grade's build folder, sources and constraints
+# The routed ECO upsizes the clock gate of engine 1's quantizer registers, whose two leaves it
+# drives over 43 um of wire, because their 63 sinks came 9 ps after every other leaf and set the
+# core_clk skew across the hierarchy (105.0 ps against 100).
 GRADE_CHAN_BUILD := $(GRADE_BUILD)/chan_flow
+GRADE_CHAN_GATES := g_engine[1].u_engine.u_post.u_quant_gate.u_icg ICGx4_ASAP7_75t_SL
 GRADE_CHAN_WORDS = CHAN_BUILD=$(GRADE_CHAN_BUILD) CHAN_SDC=$(GRADE_CHAN_SDC) CHAN_CONFIG=flow/chan/config_1g.mk \
-  CHAN_SOURCES="$(grade_chan_sources)" CHAN_THREADS=$(GRADE_THREADS) \
+  CHAN_SOURCES="$(grade_chan_sources)" CHAN_THREADS=$(GRADE_THREADS) CHAN_GATE_SIZES="$(GRADE_CHAN_GATES)" \
   CHAN_LAYOUT_HOOKS="$(CHAN_LAYOUT_HOOKS) flow/chan/config_1g.mk" \
   CHAN_PLACE_HOOKS="$(CHAN_PLACE_HOOKS) flow/chan/config_1g.mk flow/spares.tcl"
 
@@ -82,7 +86,7 @@ grade-picture:
 	$(MAKE) --no-print-directory $(GRADE_TOP_WORDS) TOP_PICTURE_FILE=runs/grade_top_layout.png top-picture
 
 # Hand-off views and the project's checks of the grade's hierarchy
-GRADE_VIEW_WORDS = $(GRADE_CHAN_WORDS) $(GRADE_TOP_WORDS) VIEWS=$(GRADE_BUILD)/views \
+GRADE_VIEW_WORDS = $(GRADE_CHAN_WORDS) $(GRADE_TOP_WORDS) VIEWS=$(GRADE_BUILD)/views CHAN_VIEWS=$(GRADE_CHAN_BUILD)/views \
   VIEWS_CHAN_SDCS="func:$(GRADE_CHAN_SDC) shift:constraints/tdec_chan.shift.sdc" \
   VIEWS_TOP_SDCS="func:$(GRADE_TOP_SDC) shift:constraints/tdec_top.shift.sdc"
 GRADE_CHECK_WORDS = $(GRADE_VIEW_WORDS) CHECKS_BUILD=$(GRADE_BUILD)/checks SHIFT_PROOF_BUILD=$(GRADE_BUILD)/shift_proof \
@@ -125,3 +129,19 @@ ci-grade-top: $(GRADE_BUILD)/src.done
 
 grade-early-chan: grade-chan-flow
 	signoff run signoff/tdec_chan_1g.toml --early $(GRADE_CHAN_BUILD)/placed/tdec_chan.def --out $(SIGNOFF_OUT)/early_chan_1g
+
+# Integration tables of the grade: its pin, lane and supply tables, which must equal those of the
+# guide apart from the source lines, and its clock arrival table from the top's sign-off run
+.PHONY: grade-integration-doc grade-integration-clocks
+grade-integration-doc:
+	@mkdir -p $(GRADE_BUILD)/integration
+	python3 flow/top/pin_table.py --def $(GRADE_TOP_BUILD)/final/tdec_top.def --power $(INTEGRATION_TOML) \
+	  --notch $(wordlist 3,4,$(TOP_OUTLINE)) --out $(GRADE_BUILD)/integration
+	@for page in integration_pins integration_lanes integration_supply; do \
+	  diff <(sed 1,2d doc/$$page.rst) <(sed 1,2d $(GRADE_BUILD)/integration/$$page.rst) > /dev/null \
+	    || { echo "the grade's $$page table differs from the guide's"; exit 1; }; \
+	done; echo "the grade's pin, lane and supply tables equal the guide's"
+	python3 flow/top/arrival_table.py --report $(SIGNOFF_OUT)/tdec_top_1g/report.json --out doc/integration_arrivals_1g.rst
+
+grade-integration-clocks:
+	$(MAKE) --no-print-directory $(GRADE_CHECK_WORDS) INTEGRATION_BUILD=$(GRADE_BUILD)/integration integration-clocks

@@ -64,11 +64,33 @@ $buffer setLocation $buffer_x $buffer_y
 $buffer setPlacementStatus PLACED
 puts [format "Placed clkbuf_eco_0 (%s) near (%.1f, %.1f) um" [$leaf_master getName] \
   [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]]
+# Upsize the clock gates that a grade names, as pairs of gate and master
+set touched [list $parent_net $leaf_net $eco_net]
+set gate_sizes [expr {[info exists env(CHAN_GATE_SIZES)] ? $env(CHAN_GATE_SIZES) : ""}]
+foreach {gate_name master_name} $gate_sizes {
+  set gate NULL
+  foreach inst [$block getInsts] {
+    if {[string map {\\ ""} [$inst getName]] eq $gate_name} {
+      set gate $inst
+    }
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  if {$gate eq "NULL" || $master eq "NULL"} {
+    utl::error FLW 961 "No clock gate $gate_name or no master $master_name."
+  }
+  puts "Gate $gate_name: [[$gate getMaster] getName] to $master_name"
+  $gate swapMaster $master
+  foreach iterm [$gate getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
+      lappend touched $net
+    }
+  }
+}
 detailed_placement
 global_connect
 
-# Collect the nets to reroute: the three clock nets and those of any cell that moved
-set touched [list $parent_net $leaf_net $eco_net]
+# Collect the nets to reroute: the three clock nets, the gates' nets and those of any cell that moved
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

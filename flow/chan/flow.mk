@@ -118,8 +118,11 @@ $(CHAN_BUILD)/route.key: chan-stamps $(CHAN_BUILD)/grt.done
 $(CHAN_BUILD)/final.key: chan-stamps $(CHAN_BUILD)/route.done
 	$(call chan_stamp,,$(CHAN_BUILD)/route.key flow/chan/final.tcl)
 
+# Clock gates that the ECO upsizes, as pairs of gate and master; none in release 1.2
+CHAN_GATE_SIZES ?=
+
 $(CHAN_BUILD)/eco.key: chan-stamps $(CHAN_BUILD)/final.done
-	$(call chan_stamp,$(CHAN_THREADS),$(CHAN_BUILD)/final.key flow/chan/eco.tcl)
+	$(call chan_stamp,$(CHAN_THREADS) $(CHAN_GATE_SIZES),$(CHAN_BUILD)/final.key flow/chan/eco.tcl)
 
 $(CHAN_BUILD)/views.key: chan-stamps $(CHAN_BUILD)/eco.done
 	$(call chan_stamp,$(TOOL_VERSIONS),$(CHAN_BUILD)/eco.key $(CHAN_SDC) flow/chan/views.tcl)
@@ -176,9 +179,10 @@ chan-eco: $(CHAN_BUILD)/eco.done
 $(CHAN_BUILD)/eco.done: $(CHAN_BUILD)/eco.key
 	@echo "== tdec_chan clock leaf ECO"
 	CHAN_DB=$(CHAN_RESULTS)/6_1_fill.odb CHAN_OUT_DB=$(CHAN_RESULTS)/6_final.odb CHAN_OUT_DEF=$(CHAN_RESULTS)/6_final.def \
+	  CHAN_GATE_SIZES="$(CHAN_GATE_SIZES)" \
 	  CHAN_REPORTS=$(CHAN_REPORTS) $(call layout_script,flow/chan/eco.tcl,$(CHAN_THREADS)) \
 	  > $(CHAN_BUILD)/eco.log 2>&1 || { tail -20 $(CHAN_BUILD)/eco.log; exit 1; }
-	@grep -E "^(Leaf|Parent|Placed|Legalization|Router check)" $(CHAN_BUILD)/eco.log
+	@grep -E "^(Leaf|Parent|Placed|Gate|Legalization|Router check)" $(CHAN_BUILD)/eco.log
 	$(call layout,$(CHAN_CONFIG),$(CHAN_BUILD),$(CHAN_THREADS),$(CHAN_LAYOUT_WORDS) do-gds)
 	CHAN_DB=$(CHAN_RESULTS)/6_final.odb CHAN_OUT=$(CHAN_FINAL) CHAN_REPORTS=$(CHAN_REPORTS) CHAN_SDC=$(CHAN_SDC) \
 	  $(call layout_script,flow/chan/final.tcl,$(CHAN_THREADS))
