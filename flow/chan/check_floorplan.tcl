@@ -381,13 +381,31 @@ foreach {chain clock} $chain_clocks {
   puts "Chain $chain on $clock: $length scan flops"
 }
 
+# Plain flops are synchronizer stages or spare flops, whose D is tied low
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  expr {$driver ne "NULL" && [string match TIELO* [[[$driver getInst] getMaster] getName]]}
+}
+
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master] && ![dict exists $on_chain [$inst getName]]} {
     fail "scan flop [$inst getName] is on no chain"
   } elseif {[string match DFFHQN* $master] && ![regexp {(^|\.)stage\\?\[} [$inst getName]]} {
-    fail "plain flop [$inst getName] is no synchronizer stage"
+    if {[tied_low [$inst findITerm D]]} {
+      incr spare_flops
+    } else {
+      fail "plain flop [$inst getName] is no synchronizer stage"
+    }
   }
+}
+if {$spare_flops} {
+  puts "Spare flops with D tied low: $spare_flops"
 }
 
 if {$failures} {
