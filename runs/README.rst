@@ -299,6 +299,56 @@ dash means the stage did not produce the figure.
      - 0
      - 0
      - 6,703
+   * - grade-trial-chan
+     - work tree
+     - tdec_chan, 1.0 GHz
+     - placement, ideal clocks, with spare cells
+     - +0.067
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+   * - grade-trial-top-T1
+     - work tree
+     - tdec_top, 1.0 GHz
+     - placement, release 1.2 RTL and partition views
+     - +0.008
+     - 0
+     - +0.006
+     - \-
+     - \-
+     - \-
+   * - grade-trial-top-T4
+     - work tree
+     - tdec_top, 1.0 GHz
+     - placement, transform stage, grade partition views, spare cells
+     - +0.048
+     - 0
+     - +0.009
+     - \-
+     - \-
+     - \-
+   * - grade-chan-route-1
+     - work tree
+     - tdec_chan_1g
+     - routed, whole sign-off: all pass but record
+     - +0.049
+     - 0
+     - +0.014
+     - \-
+     - 0
+     - 6,027
+   * - grade-top-route-1
+     - work tree
+     - tdec_top_1g
+     - routed, whole sign-off: all pass but levels and record
+     - +0.064
+     - 0
+     - +0.002
+     - \-
+     - 0
+     - 6,838
 
 The trial is recorded in `trial.rst <trial.rst>`_. The top's routed runs are recorded in
 `top_first_route.rst <top_first_route.rst>`_, `top_clock_eco.rst <top_clock_eco.rst>`_ and
@@ -320,4 +370,7 @@ is recorded in `top_outline.rst <top_outline.rst>`_ and release 1.1 in `release_
 release 1.2 in `release_1_2.rst <release_1_2.rst>`_; its runs' overflow is that of the 1.1
 global routes, since the ECO routes incrementally. The top-grid runs checked
 placement, grid, routing, parasitics, slack, corners, electrical, clocks, constraints, power
-and ir, not drc or the function checks; the release runs checked everything.
+and ir, not drc or the function checks; the release runs checked everything. The 1.0 GHz
+grade's trial is recorded in `grade_trial.rst <grade_trial.rst>`_ and its closure by class in
+`grade_closure.rst <grade_closure.rst>`_; its trial rows give the placement's own timing, and the
+overflow of its routed runs was not recorded.

@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Testbench runs of one design description with a reach monitor compiled in
-
-    reach_run.py DESCRIPTION.json MONITOR.sv OUT_DIR --command TEMPLATE [--jobs N] [--timeout S]
-
-TEMPLATE is the simulator's command line with the fields {files}, {top}, {plusargs} and {period}.
-Each run of the description's bench writes OUT_DIR/NAME.log, and OUT_DIR/runs.tsv lists every run
-with its exit status, verdict and time. The exit status is 1 when a run did not finish with the
-bench's verdict and its reach lines.
-"""
+"""Testbench runs with a reach monitor bound in"""
 
 import argparse
 import concurrent.futures

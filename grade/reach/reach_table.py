@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Table of the cases that the directed runs reach on release 1.2 and on the 1.0 GHz grade
-
-    reach_table.py REACH_BUILD OUT.txt --release DESCRIPTION... --grade DESCRIPTION...
-
-Reads the run logs in REACH_BUILD/1.2/LEVEL and REACH_BUILD/grade/LEVEL, one for each bench run of the
-design descriptions, and writes the table to OUT.txt and to the terminal. The exit status is 1 when
-a log, a run or an expected case line is missing or cannot be read, when a line names a case that
-is not expected, when a run of either release fails its bench, or when a case of the grade is not
-reached.
-"""
+"""Reach of the directed runs, release 1.2 against the 1.0 GHz grade"""
 
 import argparse
 import json
