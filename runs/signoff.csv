@@ -14,6 +14,21 @@ tdec_chan,setup_slack_ns,0.095439
 tdec_chan,synth_cells,28883
 tdec_chan,timed_endpoints,40775
 tdec_chan,wire_length_um,378890
+tdec_chan_1g,bench_stream_switch_cycles,12
+tdec_chan_1g,bench_symbol_interval_cycles,2
+tdec_chan_1g,cell_area_um2,6026.89
+tdec_chan_1g,core_area_um2,25643.9
+tdec_chan_1g,die_area_um2,26340.3
+tdec_chan_1g,excepted_endpoints,18733
+tdec_chan_1g,exceptions,18
+tdec_chan_1g,hold_slack_ns,0.013926
+tdec_chan_1g,max_delays_ns,1
+tdec_chan_1g,period_ns,1
+tdec_chan_1g,power_mw,64.5931
+tdec_chan_1g,setup_slack_ns,0.049286
+tdec_chan_1g,synth_cells,28877
+tdec_chan_1g,timed_endpoints,40775
+tdec_chan_1g,wire_length_um,383545
 tdec_chan_eco,bench_stream_switch_cycles,12
 tdec_chan_eco,bench_symbol_interval_cycles,2
 tdec_chan_eco,cell_area_um2,5940.07
@@ -45,6 +60,22 @@ tdec_top,setup_slack_ns,0.114987
 tdec_top,synth_cells,35896
 tdec_top,timed_endpoints,49380
 tdec_top,wire_length_um,373633
+tdec_top_1g,bench_cycles,29074
+tdec_top_1g,bench_stream_switch_cycles,12
+tdec_top_1g,bench_symbol_interval_cycles,2
+tdec_top_1g,cell_area_um2,6899.01
+tdec_top_1g,core_area_um2,107207
+tdec_top_1g,die_area_um2,195473
+tdec_top_1g,excepted_endpoints,20164
+tdec_top_1g,exceptions,23
+tdec_top_1g,hold_slack_ns,0.001569
+tdec_top_1g,max_delays_ns,1
+tdec_top_1g,period_ns,1
+tdec_top_1g,power_mw,298.064
+tdec_top_1g,setup_slack_ns,0.094325
+tdec_top_1g,synth_cells,37545
+tdec_top_1g,timed_endpoints,50981
+tdec_top_1g,wire_length_um,390280
 tdec_top_eco,bench_cycles,24957
 tdec_top_eco,bench_stream_switch_cycles,12
 tdec_top_eco,bench_symbol_interval_cycles,2
