@@ -477,3 +477,98 @@ under the notch, where its straps stay 21.6 um apart. A partition blocks M1 to
 M6, so the top crosses it on M7 alone, and there the pairs every 5.4 um still
 leave three quarters of the tracks. Over each bank M6 and M7 straps run every
 5.4 um, and the bank's M4 pins join the M5 straps every 2.7 um.
+
+1.0 GHz grade
+-------------
+
+Release 2.0 adds a second speed grade of the block: the same function at
+``core_clk`` 1.0 GHz, in the release 1.2 outline with the same pins in the same
+places, so that a chip can take either layout without a change of floorplan.
+The other clocks, the lane window, the AXI and register port budgets, the
+layers, the drop limits and the throughput goals are those of the 850 MHz
+grade. The SRAMs' stated power scales with the clock, to 7.1 mW for a
+``fakeram_256x128``, 5.9 mW for a ``fakeram7_64x256`` and 3.5 mW for a bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 850 MHz grade
+     - 1.0 GHz grade
+   * - ``core_clk`` period
+     - 1.176 ns
+     - 1.000 ns
+   * - partition ``core_clk`` ports, outside the partition
+     - 470 ps (40%)
+     - 400 ps (40%)
+   * - top scan ports in the functional mode, outside the block
+     - 300 ps
+     - 300 ps
+   * - RTL
+     - release 1.2
+     - release 1.2 and a register stage in the inverse transform
+
+The grade's functional constraints are written from the 850 MHz ones by
+``constraints/grade_sdc.py``, which changes only the period and the partition's
+four ``core_clk`` port budgets. The shift mode is the same in both grades.
+
+Register stages
+~~~~~~~~~~~~~~~
+
+Each path outside the symbol loop that missed the period at placement was to
+get a register stage in RTL. The trial of the grade (*1.0 GHz grade: trial
+through placement* in the run records) placed the release 1.2 RTL at 1.0 GHz.
+The partition closed at +69.5 ps, its worst path being the dequantizer's
+multiply into ``u_dequant.b_low``, so the partition keeps its RTL. The loop
+paths closed in the layout as they are: the context SRAM address in cycle A at
++84.7 ps and the bit reader in cycle B at +79.8 ps. The top's worst functional
+path was the inverse transform, from ``u_quad_slice.out_data`` through the
+constant multiplies and the row sums into ``u_idct.even``, at +17.2 ps. The
+grade registers the four scaled coefficients, so that scaling and the row sums
+take a cycle each. The transform's output comes one cycle later, behind its
+valid and ready. The interface and the reference model state no latency of the
+top pipeline, so neither changes, and the release 1.2 benches pass unchanged
+with ``core_clk`` at 1.0 ns.
+
+Clock budget at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the budget of the 850 MHz grade (*Clock budget*): 230 +- 15 ps
+in the partition, 260 +- 5 ps from the block's pin to the partition pins and the
+top's registers at 490 +- 20 ps. The trees are built by the same settings. The
+partition's tree came out with a spread of 29.0 ps, because the two leaves of
+engine 1's quantizer clock gate sit 43 um from the gate on the far side of an
+SRAM. The routed partition's clock ECO upsizes that gate from ``ICGx2`` to
+``ICGx4``, which brings the partition to 221.5 to 242.1 ps (spread 20.6 ps).
+
+Floorplan and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's partition has the 850 MHz outline. Its starting utilization in that
+outline is measured, not held to a target: 54.1% at the floorplan and 55.0%
+after placement, against 54.0% for the 850 MHz grade. The top has the same L,
+partition places, banks, pins and power grid.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level of the grade carries spare cells for metal-only fixes, about 1% of
+its cells. They are placed after global placement in clusters on a grid over
+the core, away from every macro by a margin (10 um in the partition, 16 um at
+the top, which keeps them out of the channel between the partition rows). Each
+cluster holds 2 ``INVx2``, a ``BUFx4f``, 2 ``NAND2x1``, 2 ``NOR2x1``, an
+``AND2x2``, an ``OR2x2``, an ``AOI21x1``, an ``OAI21x1``, an ``XOR2x1``, an
+``AO22x1`` and 2 ``DFFHQNx1``, all LVT, and a ``TIELOx1`` that ties every input
+low. The flops' clock pins are on the level's main ``core_clk`` net, so that the
+clock tree reaches them. The gates and ties are ``dont_touch``. The partition
+has 24 clusters (384 cells of 39,709) and the top 28 (448 cells of 44,116).
+The place of a cluster below is the lower left corner of its cells, from the
+die's lower left corner.
+
+.. rubric:: Spare clusters of ``tdec_chan``
+
+.. include:: grade_spares_chan.rst
+
+.. rubric:: Spare clusters of ``tdec_top``
+
+.. include:: grade_spares_top.rst
