@@ -589,6 +589,99 @@ low, ``core_rst_n`` included, which the chains tolerate for the same reason.
 Only shifting is constrained. A capture with ``scan_mode`` high and
 ``scan_en`` low lies in neither mode and has not been timed.
 
+1.0 GHz grade
+-------------
+
+The block also comes as a 1.0 GHz grade (release 2.0), with the same function,
+outline, pins, supply pins and scan chains' order, so that your floorplan takes
+either layout. Everything in this guide holds for it but what this section
+gives. ``make grade-integration-doc`` regenerates the grade's pin, lane and
+supply tables from its final DEF and fails unless they equal the tables above,
+apart from their source lines. They did in the release run.
+
+.. list-table:: What differs at 1.0 GHz
+   :header-rows: 1
+
+   * - Item
+     - 850 MHz grade
+     - 1.0 GHz grade
+   * - ``core_clk`` period
+     - 1.176 ns
+     - 1.000 ns
+   * - functional constraints
+     - ``constraints/tdec_top.func.sdc``
+     - ``constraints/tdec_top_1g.func.sdc``
+   * - hand-off views
+     - ``make eco-views``, into build/eco/views
+     - ``make grade-views``, into build/grade/views
+   * - power at the workload (estimate)
+     - 252.5 mW
+     - 298.1 mW
+   * - scan chain 0 (the top's ``core_clk`` chain)
+     - 9,495 flops
+     - 9,815 flops
+   * - spare cells
+     - none
+     - 24 clusters in each partition and 28 in the top, listed in the
+       specification
+
+The port budgets, the lane window, the supply bumps and the shift procedure
+are unchanged. The inverse transform takes one more cycle, behind its valid
+and ready, which no port shows.
+
+.. list-table:: Insertion and skew of the 1.0 GHz grade in the functional mode, in ps (``make grade-integration-clocks``)
+   :header-rows: 1
+
+   * - Clock
+     - Insertion SS
+     - Skew SS
+     - Insertion FF
+     - Skew FF
+     - 850 MHz grade at SS
+     - Limits at SS
+   * - ``core_clk``
+     - 534.8
+     - 94.2
+     - 356.5
+     - 84.0
+     - 526.6, 91.6
+     - 595, 100
+   * - ``rx_clk0``
+     - 196.6
+     - 31.7
+     - 126.6
+     - 20.4
+     - 192.9, 29.3
+     - 595, 80
+   * - ``rx_clk1``
+     - 302.6
+     - 43.2
+     - 190.6
+     - 27.5
+     - 294.1, 40.4
+     - 595, 80
+   * - ``rx_clk2``
+     - 186.1
+     - 30.6
+     - 120.3
+     - 19.7
+     - 180.4, 27.9
+     - 595, 80
+   * - ``rx_clk3``
+     - 183.2
+     - 30.2
+     - 118.6
+     - 19.5
+     - 179.2, 27.8
+     - 595, 80
+
+Plan your chip clock for the grade's 534.8 ps of ``core_clk`` insertion at SS,
+8.2 ps more than the 850 MHz grade's, or for the 595 ps limit, which covers
+both. The trunk reaches the partitions' ``core_clk`` pins 259.8 to 260.1 ps
+after the block's pin at SS without the derate, as in the 850 MHz grade.
+
+.. include:: integration_arrivals_1g.rst
+
 Open items
 ----------
 
