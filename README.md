@@ -4,70 +4,140 @@ TDEC is the compressed-stream thumbnail decoder of an IP multiviewer gateway. It
 takes 32 intra-only DCT mezzanine streams (4:2:2, 8-bit, 1080p60) from four
 forwarded-clock packet lanes, parses every symbol, keeps the four lowest
 coefficients of each 8 x 8 block and writes a 480 x 270 UYVY tile per stream to
-the frame store over AXI4. It is built in ASAP7 at 850 MHz as four hardened
-channel partitions (`tdec_chan`) under an L-shaped top (`tdec_top`).
+the frame store over AXI4. It is built in ASAP7 as four hardened channel
+partitions (`tdec_chan`) under an L-shaped top (`tdec_top`), in two speed
+grades with the same outline and pins: 850 MHz (release 1.2) and 1.0 GHz
+(release 2.0).
 
-![tdec_top, routed](runs/top_layout.png)
+![tdec_top of the 1.0 GHz grade, routed](runs/grade_top_layout.png)
 
-The picture is the routed top with its four partitions (commit 6d09510,
-`make signoff`). The notch for the packet engine is at the upper right, and
-the lane pins are on its two inner edges. Release 1.2 keeps this layout.
+The picture is the routed top of the 1.0 GHz grade with its four partitions
+(commit 4490d79, `make signoff`). The notch for the packet engine is at the
+upper right, and the lane pins are on its two inner edges. The partition of the
+grade is [runs/grade_chan_layout.png](runs/grade_chan_layout.png), and the
+850 MHz layouts are [runs/top_layout.png](runs/top_layout.png) and
+[runs/chan_layout.png](runs/chan_layout.png).
 
-**Status: signed off, release 1.2.** One `make signoff` from a clean checkout
-of commit 18ef323 rebuilt the 1.1 databases, applied the ECO of release 1.2 and
-ended in SIGNOFF PASS for `tdec_chan_eco` and `tdec_top_eco`, and every check
-of `make checks` passed on the patched hierarchy. `signoff run --release` then
-passed on both ([runs/release_1_2.rst](runs/release_1_2.rst)). Release 1.1 was
-commit 6d09510 ([runs/release_1_1.rst](runs/release_1_1.rst)) and release 1.0
-commit ab72ed0 ([runs/release.rst](runs/release.rst)). The RTL in `rtl/` is
-frozen at commit 7f375c4 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)), and
-release 1.2 changes it only by the patch in `eco/`.
+**Status: both grades signed off.** Release 2.0, the 1.0 GHz grade: one
+`make signoff` from a clean checkout of commit 4490d79 built the release 1.2
+layouts, then the grade's, and ended in SIGNOFF PASS for `tdec_chan_1g` and
+`tdec_top_1g`, and every check of `make grade-checks` passed on the grade's
+hierarchy. `signoff run --release` then passed on both
+([runs/release_2_0.rst](runs/release_2_0.rst)). Release 1.2, the 850 MHz grade,
+is commit 18ef323 ([runs/release_1_2.rst](runs/release_1_2.rst)); the same run
+rebuilt its layouts unchanged. Release 1.1 was commit 6d09510 and release 1.0
+commit ab72ed0. The RTL in `rtl/` is frozen at commit 7f375c4
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst)); release 1.2 changes it by the
+patch in `eco/`, and the 1.0 GHz grade by that patch and the one in `grade/`.
 
-## Targets
+## Targets of the 1.0 GHz grade
 
 Figures come from the sign-off command (`signoff`) and from the project's own
-checks (`make checks` on the patched hierarchy), in the `make signoff` run of
-commit 18ef323. SS is the slow corner with extracted parasitics and 5% derates.
+checks (`make grade-checks`), in the `make signoff` run of commit 4490d79. SS
+is the slow corner with extracted parasitics and 5% derates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk, partition, setup / hold | 1.176 ns | +95.4 ps / +12.3 ps, worst over modes and corners | sign-off of `tdec_chan_eco` |
-| core_clk, top on the partition's views, setup / hold | 1.176 ns | +115.0 ps / +4.2 ps, worst over modes and corners | sign-off of `tdec_top_eco` |
-| core_clk, flat hierarchy, setup / hold (func) | 1.176 ns | +86.6 ps at SS / +7.8 ps at FF | `make checks`, flat_timing |
-| Shift mode, flat hierarchy, hold | 0 | +21.7 ps at SS / +5.1 ps at FF | `make checks`, flat_timing |
-| Worst path through the ECO's logic, setup / hold | 1.176 ns | +106.5 ps at SS / +29.9 ps at FF | ECO stage, layout timer |
-| core_clk insertion across the hierarchy | at most 595 ps | 526.6 ps | `make checks`, clock_tree |
-| core_clk skew across the hierarchy | at most 100 ps | 91.6 ps | `make checks`, clock_tree |
-| rx_clk insertion / skew | 595 / 80 ps | at most 294.1 / 40.4 ps | `make checks`, clock_tree |
-| Lane capture clocks, per lane | within 25 ps | 0.1 ps at SS and FF | [runs/lane_skew.rst](runs/lane_skew.rst) |
-| Lane pin-to-D, per lane | within 30 ps | at most 8.9 ps (SS), 7.4 ps (FF) | [runs/lane_skew.rst](runs/lane_skew.rst) |
-| Gray pointer buses | 1,000 ps, skew 150 ps | 147.2 ps, 35.3 ps | `make checks`, gray_bus |
-| Symbol interval of an engine | at most 2 cycles | 2 | top testbench `workload` |
-| Stream switch | at most 16 cycles | 12 | top testbench `workload` |
-| SLVT share | at most 32% | 3.5% partition, 4.4% top | `make checks`, slvt_share |
-| Static IR drop, partition | 1.0% | 0.45% | sign-off of `tdec_chan_eco` |
-| Static IR drop, top | 2.0% | 0.99% on VDD and VSS | sign-off of `tdec_top_eco` |
-| Static IR drop, both levels | 3% | 1.44% at the worst partition | `make checks`, ir_sum |
-| Power at the workload | none | 252.5 mW, an estimate | sign-off of `tdec_top_eco` |
+| core_clk, partition, setup / hold | 1.000 ns | +49.3 ps / +13.9 ps, worst over modes and corners | sign-off of `tdec_chan_1g` |
+| core_clk, top on the partition's views, setup / hold | 1.000 ns | +94.3 ps / +1.6 ps, worst over modes and corners | sign-off of `tdec_top_1g` |
+| core_clk, flat hierarchy, setup / hold (func) | 1.000 ns | +39.1 ps at SS / +3.7 ps at FF | `make grade-checks`, flat_timing |
+| Shift mode, flat hierarchy, hold | 0 | +24.1 ps at SS / +0.3 ps at FF | `make grade-checks`, flat_timing |
+| core_clk insertion across the hierarchy | at most 595 ps | 534.8 ps | `make grade-checks`, clock_tree |
+| core_clk skew across the hierarchy | at most 100 ps | 94.2 ps | `make grade-checks`, clock_tree |
+| rx_clk insertion / skew | 595 / 80 ps | at most 302.6 / 43.2 ps | `make grade-checks`, clock_tree |
+| Lane capture clocks, per lane | within 25 ps | 0.3 ps at SS and FF | `make grade-checks`, lane_skew |
+| Lane pin-to-D, per lane | within 30 ps | at most 9.6 ps (SS), 8.7 ps (FF) | `make grade-checks`, lane_skew |
+| Gray pointer buses | 1,000 ps, skew 150 ps | 159.1 ps, 55.8 ps | `make grade-checks`, gray_bus |
+| Symbol interval of an engine | at most 2 cycles | 2 | top testbench `workload` at 1.0 ns |
+| Stream switch | at most 16 cycles | 12 | top testbench `workload` at 1.0 ns |
+| SLVT share | at most 32% | 4.8% partition, 4.1% top | `make grade-checks`, slvt_share |
+| Static IR drop, partition | 1.0% | 0.52% | sign-off of `tdec_chan_1g` |
+| Static IR drop, top | 2.0% | 1.17% on VDD and VSS | sign-off of `tdec_top_1g` |
+| Static IR drop, both levels | 3% | 1.69% at the worst partition | `make grade-checks`, ir_sum |
+| Power at the workload | none | 298.1 mW, an estimate | sign-off of `tdec_top_1g` |
 | Die area | 26,341 um2 partition, 195,474 um2 top | 26,340 and 195,473 um2 | sign-off goals |
-| Top's shapes outside its L | none | none in the GDS or the abstract | `make checks`, outline |
-| Partition starting utilization | 54% | 54.0% | `make checks`, utilization |
-| Partition size | about 26,000 cells | 28,883 synthesized in 1.1, 28,860 for the patch | sign-off of `tdec_chan_eco` |
-| Top size without partitions | about 16,000 cells | 35,896 synthesized | sign-off of `tdec_top_eco` |
-| ECO cells added / removed / resized / moved | 160 / 80 / 0 / none set | 149 / 80 / 0 / 0 | sign-off of `tdec_chan_eco`, frozen |
-| ECO nets rerouted | 500 | 473 | sign-off of `tdec_chan_eco`, frozen |
-| Top's own layout against 1.1 | no change | 0 changes in every frozen item | sign-off of `tdec_top_eco`, frozen |
-| SRAMs | 28 | 28 | floorplan |
+| Ports, pins, pin order and outline against release 1.2 | no change | 0 changes at both levels | sign-off, frozen |
+| Top's shapes outside its L | none | none in the GDS or the abstract | `make grade-checks`, outline |
+| Partition starting utilization | measured | 54.1% (55.0% placed) | `make grade-checks`, utilization |
+| Spare cells | about 1% | 384 of 39,709 partition cells, 448 of 44,116 top cells | [doc/plan.rst](doc/plan.rst), *Spare cells* |
+| Directed runs reaching their cases | every case | 95 of 98; the 3 others are reached by neither release | `make reach-table` |
 | Coverage, lines / branches | 90% each | partition 100 / 100%, top 100 / 99.7% | sign-off, coverage |
 | Mutants caught | 26 of 30, 14 of 20 | partition 28 and 17, top 28 and 18 | sign-off, mutants |
 
 The block is larger than the statement's estimate. `ENGINES = 2` is the
 setting nearest the partition estimate (one engine is about 9,000 cells). The
 top holds about 4,400 registers of per-stream state that the specification
-requires (BASE, PITCH, CFG and FRAMES of 32 streams and each stream's copy taken
-at frame start). Nothing was added or cut to reach a size.
+requires. Nothing was added or cut to reach a size.
 
-## Release 1.2
+## Release 2.0: the 1.0 GHz grade
+
+The grade is the same function at `core_clk` 1.0 GHz in the release 1.2
+outline, with the same pins in the same places, so a chip can take either
+layout. Its limits are `signoff/*_1g.limits.toml`; it runs the release 1.2
+benches unchanged. The specification's *1.0 GHz grade* section gives its
+budgets, and the integration guide its own tables.
+
+- RTL: one register stage, in the top's inverse transform. The trial
+  ([runs/grade_trial.rst](runs/grade_trial.rst)) placed the release 1.2 RTL at
+  1.0 GHz: the partition closed at +69.5 ps (the dequantizer's multiply, then
+  the loop's bit reader and context SRAM address at +79.8 and +84.7 ps), so it
+  keeps its RTL, while the top's worst functional path ran from the quad slice
+  through the transform's constant multiplies and row sums at +17.2 ps. The
+  grade registers the four scaled coefficients. The transform's output comes
+  one cycle later behind its valid and ready; no document states that latency.
+- Constraints: core_clk at 1,000 ps and the partition's core_clk port budgets
+  at 400 ps (40%), written from the 850 MHz files by
+  `constraints/grade_sdc.py`. Every other budget is unchanged.
+- Layout: the release 1.2 floorplans and pins, spare-cell clusters (about 1% of
+  the cells, listed in the specification), and one routed clock ECO that
+  upsizes the clock gate of engine 1's quantizer registers, which set the
+  core_clk skew at 105.0 ps before it
+  ([runs/grade_closure.rst](runs/grade_closure.rst)).
+- Sources and scripts: the grade's sources are a copy of release 1.2's patched
+  sources with `grade/rtl.patch` on top. Its settings are in new files or in
+  variables whose default is release 1.2's, and the clean run rebuilt the
+  release 1.2 layouts byte for byte (GDS files equal in every shape).
+- The top bench's `switch_loss,switch_loss_exact` run places its stimulus by
+  absolute time on the 850 MHz clock, so the grade runs it at 1.176 ns; every
+  other run is at 1.0 ns. The reach monitors (`grade/reach/`) show every
+  directed run reaching its case on both releases, but for three cases that
+  neither reaches ([grade/reach/README.rst](grade/reach/README.rst)).
+
+| Figure | 850 MHz (1.2, 18ef323) | 1.0 GHz (2.0, 4490d79) |
+|---|---|---|
+| core_clk period | 1.176 ns | 1.000 ns |
+| Partition setup / hold, sign-off | +95.4 / +12.3 ps | +49.3 / +13.9 ps |
+| Top setup / hold, sign-off | +115.0 / +4.2 ps | +94.3 / +1.6 ps |
+| Flat func setup at SS / hold at FF | +86.6 / +7.8 ps | +39.1 / +3.7 ps |
+| Flat shift hold at FF | +5.1 ps | +0.3 ps |
+| core_clk insertion / skew at SS | 526.6 / 91.6 ps | 534.8 / 94.2 ps |
+| core_clk insertion / skew at FF | 353.3 / 85.5 ps | 356.5 / 84.0 ps |
+| rx_clk insertion / skew, worst | 294.1 / 40.4 ps | 302.6 / 43.2 ps |
+| Lane pin-to-D at SS / FF | 8.9 / 7.4 ps | 9.6 / 8.7 ps |
+| Gray buses, delay / skew | 147.2 / 35.3 ps | 159.1 / 55.8 ps |
+| Partition cells placed / cell area | 39,291 / 5,940.1 um2 | 39,709 / 6,026.9 um2 |
+| Top cells placed / cell area | 41,369 / 6,703.4 um2 | 44,116 / 6,899.0 um2 |
+| Cells synthesized, partition / top | 28,860 / 35,896 | 28,877 / 37,545 |
+| SLVT, partition / top | 3.5 / 4.4% | 4.8 / 4.1% |
+| Power at the workload | 252.5 mW | 298.1 mW |
+| Drop, partition / top / both | 0.45 / 0.99 / 1.44% | 0.52 / 1.17 / 1.69% |
+
+Open for the 1.0 GHz grade, with their reasons:
+
+- The margins are thinner than at 850 MHz. Hold at FF in the shift mode is
+  +0.3 ps in the flat hierarchy and +1.6 ps in the top's sign-off, both on the
+  input `axi_wready` into `u_axi.w_sent`, held against its minimum input delay
+  of 0. The core_clk skew is 5.8 ps below its limit.
+- `reset_all` still passes and reaches its case, but on the grade its reset
+  meets no open frame, which it did on release 1.2. The bench cannot change, so
+  this stays as it is.
+- The three cases that neither release reaches are gaps of the locked
+  benches: the end-of-payload check (`errors`, `abort`) and a cfg reset while
+  the core performs a request (`cfg_reset`).
+- Everything listed as open for release 1.2 below holds for the grade too,
+  except the core_clk skew figure.
+
+## Release 1.2: the 850 MHz grade
 
 Release 1.2 closes a fault of the engine by a functional ECO of the partition
 ([runs/eco_1_2.rst](runs/eco_1_2.rst)). In 1.1, a stream that lost sync in the
@@ -176,14 +246,19 @@ team's synthesis, layout, simulation and equivalence tools named in
 | Command | What it does |
 |---|---|
 | `make test` | model self-tests, generated cases against their generator, both testbenches in the simulator |
-| `make ci` | what CI runs: the above checks, the sign-off command's function checks on both levels (with coverage and mutants), the partition's flow through placement with its floorplan check and equivalence proof, the early checks of both levels, and lock, design and bench of both ECO configurations on the patched copy |
-| `make signoff` | both levels from the sources to GDS as in 1.1, the ECO of release 1.2, the sign-off command on both ECO configurations (recording their figures in runs/signoff.csv), then the hand-off views and `make checks` of the patched hierarchy |
-| `make checks` | the project's own measurements of the 1.1 layouts; `make eco-checks` takes the patched hierarchy, as listed under "Targets" |
+| `make ci` | what CI runs: the above checks, the sign-off command's function checks on both 850 MHz levels (with coverage and mutants), the grade partition's flow through placement with its floorplan check, equivalence proof and early check, the early check of the top, and lock, design and bench of the ECO and grade configurations |
+| `make signoff` | the release 1.2 layouts without their sign-off, then both levels of the 1.0 GHz grade from the sources to GDS with their pictures and spare tables, the sign-off command on `tdec_chan_1g` and `tdec_top_1g` (recording their figures in runs/signoff.csv), then the grade's views and checks |
+| `make signoff-1.2` | release 1.2 as released: the 1.1 flows, the ECO, the sign-off command on both ECO configurations, views and checks of the patched hierarchy |
+| `make grade-chan grade-top`, `make grade-signoff` | the grade's layouts, and the sign-off command on them |
+| `make grade-views`, `make grade-checks` | the grade's hand-off views into build/grade/views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode), and the project's checks of its hierarchy, as listed under "Targets" |
+| `make bench-grade`, `make reach-table` | the release 1.2 benches on the grade's RTL in the simulator, and both releases' directed runs with the reach monitors and their table |
+| `make grade-integration-doc`, `make grade-integration-clocks` | the grade's pin tables against the guide's, its clock arrival table, and its insertion and skew at SS and FF |
+| `make checks`, `make eco-checks` | the project's own measurements of the 1.1 layouts, or of the release 1.2 hierarchy |
 | `make chan-signoff top-signoff` | the sign-off command on the 1.1 configurations |
 | `make bench-eco`, `make bench-eco-1.1` | both patched benches on the patch, and the runs that show the fault on the 1.1 RTL, where they fail |
-| `make views`, `make eco-views` | the hand-off views of both levels into build/views, or of the patched hierarchy into build/eco/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode |
+| `make views`, `make eco-views` | the hand-off views of 1.1 into build/views, or of release 1.2 into build/eco/views |
 | `make lane-skew` | the per-lane skew of the flat top at SS and FF, reports in build/checks |
-| `make eco-integration-doc` | the integration guide's pin, lane, supply, clock arrival and exception tables from the patched layout and the top's sign-off report (`make integration-doc` for 1.1) |
+| `make eco-integration-doc` | the integration guide's pin, lane, supply, clock arrival and exception tables from the release 1.2 layout and its top's sign-off report (`make integration-doc` for 1.1) |
 | `make bench-top-misses` | the top bench's known misses on the 1.1 RTL, which fail there; release 1.2 closes the fault by its ECO |
 
 The specification is in [doc/plan.rst](doc/plan.rst), the interface in
