@@ -114,7 +114,9 @@ Flat hierarchy
      - pass
 
 Both extremes of the skew lie inside partitions, so the partition's spread
-sets it, which led to the clock gate ECO above.
+sets it, which led to the clock gate ECO above. In the release run, with the
+gate upsized, the skew is 94.2 ps and the insertion 534.8 ps, and the latest
+sink is a bank register of the top (``u_xbar.g_bank[1].u_bank.ram_wdata[16]``).
 
 A first flat reading of -1,059.5 ps was not a timing result: the check took
 the partition's netlist from the release 1.2 views folder, which another build

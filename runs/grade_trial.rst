@@ -60,6 +60,10 @@ that of release 1.2. The second placement adds the spare cells.
      - +66.6
      - 31,895
      - 5.5%
+   * - grade, release run (spare flops clocked, 8 threads)
+     - +46.0
+     - 31,901 (5,298.2 um2)
+     - 3.7%
 
 Top
 ---
@@ -92,6 +96,11 @@ Top
      - +47.7
      - 41,073
      - 3.3%
+   * - T5: release run, with the partition's clock gate ECO in its views
+     - +45.3
+     - not read
+     - 41,739 (6,682.3 um2)
+     - 2.7%
 
 T1's inverse transform path runs from ``g_chan[3].u_quad_slice.out_data[37]``
 through the constant multiplies, a ripple of 12 full adders, and the row sum into
@@ -118,5 +127,9 @@ the register paths +48.1 ps (``u_axi.burst_addr[23]``) and the inverse
 transform +52.9 ps. Hold was +29.5 ps.
 
 T3's report was overwritten by T4 before its path classes were read, so only its
-worst slack is recorded. Not done in the trial: flat timing of T4, and any run
+worst slack is recorded. Cell areas are given only for the release run's
+placements, whose databases were kept; they count standard cells without taps.
+The partition placed at +46.0 ps in the release run against +66.6 ps in the
+trial, which ran at 4 threads against the release run's 8 and whose spare
+flops still had no clock. Placement differs with the thread count. Not done in the trial: flat timing of T4, and any run
 of the fast corner.
