@@ -349,6 +349,46 @@ dash means the stage did not produce the figure.
      - \-
      - 0
      - 6,838
+   * - release-2.0-chan
+     - 4490d79
+     - tdec_chan_1g
+     - clean make signoff, whole sign-off: SIGNOFF PASS
+     - +0.049
+     - 0
+     - +0.014
+     - \-
+     - 0
+     - 6,027
+   * - release-2.0-top
+     - 4490d79
+     - tdec_top_1g
+     - clean make signoff, whole sign-off: SIGNOFF PASS
+     - +0.094
+     - 0
+     - +0.002
+     - \-
+     - 0
+     - 6,899
+   * - release-2.0-chan-bars
+     - 4490d79
+     - tdec_chan_1g
+     - signoff --release on the clean run: SIGNOFF PASS
+     - +0.049
+     - 0
+     - +0.014
+     - \-
+     - 0
+     - 6,027
+   * - release-2.0-top-bars
+     - 4490d79
+     - tdec_top_1g
+     - signoff --release on the clean run: SIGNOFF PASS
+     - +0.094
+     - 0
+     - +0.002
+     - \-
+     - 0
+     - 6,899
 
 The trial is recorded in `trial.rst <trial.rst>`_. The top's routed runs are recorded in
 `top_first_route.rst <top_first_route.rst>`_, `top_clock_eco.rst <top_clock_eco.rst>`_ and
@@ -372,5 +412,5 @@ global routes, since the ECO routes incrementally. The top-grid runs checked
 placement, grid, routing, parasitics, slack, corners, electrical, clocks, constraints, power
 and ir, not drc or the function checks; the release runs checked everything. The 1.0 GHz
 grade's trial is recorded in `grade_trial.rst <grade_trial.rst>`_ and its closure by class in
-`grade_closure.rst <grade_closure.rst>`_; its trial rows give the placement's own timing, and the
+`grade_closure.rst <grade_closure.rst>`_, and release 2.0 in `release_2_0.rst <release_2_0.rst>`_; its trial rows give the placement's own timing, and the
 overflow of its routed runs was not recorded.
