@@ -86,6 +86,15 @@ and views of the 1.1 partition, the ECO partition, the 1.1 top and the ECO top
 are equal byte for byte. Their GDS files differ only in the writer's date: a
 comparison of every cell and shape in KLayout found them equal.
 
+The sign-off command then ran on the release 1.2 configurations in the same
+build, without ``--record``, to show that release 1.2 still signs off after the
+split of its settings into shared and per-grade files:
+
+.. code-block:: text
+
+   SIGNOFF PASS tdec_chan_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS tdec_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
 Release bars
 ------------
 
@@ -98,3 +107,11 @@ an output folder of its own:
    SIGNOFF PASS tdec_chan_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS tdec_top_1g: 31 passed; not applicable: antenna, rebuilt, faults
+
+CI
+--
+
+``.ci/run``, with an empty ``HOME``, passed on a clean clone of commit 8c6f8c7,
+which adds this record's first part, in 1,403 s, while the release 1.2 top's
+sign-off shared the machine. An earlier clone of baf6629 passed in 1,447 s
+beside the release run.

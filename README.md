@@ -25,7 +25,8 @@ layouts, then the grade's, and ended in SIGNOFF PASS for `tdec_chan_1g` and
 hierarchy. `signoff run --release` then passed on both
 ([runs/release_2_0.rst](runs/release_2_0.rst)). Release 1.2, the 850 MHz grade,
 is commit 18ef323 ([runs/release_1_2.rst](runs/release_1_2.rst)); the same run
-rebuilt its layouts unchanged. Release 1.1 was commit 6d09510 and release 1.0
+rebuilt its layouts unchanged, and its two configurations passed sign-off
+again on them. Release 1.1 was commit 6d09510 and release 1.0
 commit ab72ed0. The RTL in `rtl/` is frozen at commit 7f375c4
 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)); release 1.2 changes it by the
 patch in `eco/`, and the 1.0 GHz grade by that patch and the one in `grade/`.
