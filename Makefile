@@ -17,13 +17,14 @@ include checks/shift_exceptions.mk
 include flow/top/integration.mk
 include eco/eco.mk
 include grade/grade.mk
+include metal/metal.mk
 include tools/reach.mk
 
 SIGNOFF_OUT := build/signoff
 CI_CHECKS   := lock,design,bench,coverage,mutants
 
-.PHONY: test model-test cases-check bench-chan bench-top bench-top-misses bench-eco bench-eco-1.1 bench-grade ci ci-function-chan \
-  ci-function-top early-chan early-top
+.PHONY: test model-test cases-check bench-chan bench-top bench-top-misses bench-eco bench-eco-1.1 bench-grade bench-metal \
+  bench-metal-2.0 ci ci-function-chan ci-function-top early-chan early-top
 
 # Reference model
 model-test:
@@ -51,41 +52,87 @@ bench-top-misses: sim-bench-top-misses
 bench-eco: sim-bench-eco
 bench-eco-1.1: sim-bench-eco-1.1
 bench-grade: sim-bench-grade
+bench-metal: sim-bench-metal
+bench-metal-2.0: sim-bench-metal-2.0
 
 test: model-test cases-check bench-chan bench-top
 
-# Function checks of the sign-off command on each level
+# Function checks of the sign-off command on each level of release 1.1
 ci-function-chan:
 	signoff run signoff/tdec_chan.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_chan -j 4
 
 ci-function-top:
 	signoff run signoff/tdec_top.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_top -j 4
 
-# Constraints and taps before routing
+# Constraints and taps before routing, release 1.1
 early-chan: $(CHAN_BUILD)/place.done
 	signoff run signoff/tdec_chan.toml --early $(CHAN_PLACED)/tdec_chan.def --out $(SIGNOFF_OUT)/early_chan
 
 early-top: $(TOP_NETLIST)
 	signoff run signoff/tdec_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/early_top
 
+# Lock and design checks of the earlier releases' configurations, whose RTL is frozen and signed off
+EARLIER_CONFIGS := tdec_chan tdec_top tdec_chan_eco tdec_top_eco tdec_chan_1g tdec_top_1g
+EARLIER_CHECKS  := $(addprefix ci-earlier-,$(EARLIER_CONFIGS))
+
+.PHONY: $(EARLIER_CHECKS) ci-metal-chan ci-metal-top metal-early-top metal-model-test
+
+$(EARLIER_CHECKS): ci-earlier-%: metal-src
+	signoff run signoff/$*.toml --only lock,design --out $(SIGNOFF_OUT)/ci_$* -j 2
+
+# Function checks of the sign-off command on both levels of release 2.1
+ci-metal-chan: metal-src
+	signoff run signoff/tdec_chan_metal.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_chan_metal -j 4
+
+ci-metal-top: metal-src
+	signoff run signoff/tdec_top_metal.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_top_metal -j 4
+
+# Constraints of the 2.1 top on its resynthesized netlist
+metal-early-top: $(METAL_BUILD)/top_synth.done
+	signoff run signoff/tdec_top_metal.toml --early $(METAL_TOP_NETLIST) --out $(SIGNOFF_OUT)/early_top_metal
+
+# Reference model of release 2.1
+metal-model-test: metal-src
+	@echo "== release 2.1 reference model self-tests"
+	cd $(METAL_SRC) && python3 -m unittest discover -s tests/gen
+
 # Run every stage even after a failed one, and fail at the end
 ci:
 	@status=0; \
-	  $(MAKE) -k model-test cases-check || status=1; \
-	  $(MAKE) -k -j 3 --output-sync=target ci-function-chan ci-function-top grade-chan-flow || status=1; \
-	  $(MAKE) -k -j 4 --output-sync=target grade-early-chan early-top ci-eco-chan ci-eco-top || status=1; \
-	  $(MAKE) -k -j 2 --output-sync=target grade-sdc-check ci-grade-chan ci-grade-top || status=1; \
+	  $(MAKE) -k model-test cases-check metal-model-test || status=1; \
+	  $(MAKE) -k -j 3 --output-sync=target ci-metal-chan ci-metal-top grade-chan-flow || status=1; \
+	  $(MAKE) -k -j 3 --output-sync=target grade-early-chan metal-early-top grade-sdc-check || status=1; \
+	  $(MAKE) -k -j 6 --output-sync=target $(EARLIER_CHECKS) || status=1; \
 	  exit $$status
 
-# The layouts of release 1.2 without their sign-off, then both levels of the 1.0 GHz grade from
-# its sources to GDS, the sign-off command on the grade, and the project's views and checks of the
-# grade's hierarchy
-.PHONY: signoff signoff-1.2
+# Release 2.1: both levels of the 1.0 GHz grade to GDS without their sign-off, the metal-only ECO on
+# each, the sign-off command on both, and the project's views and checks of the 2.1 hierarchy. Only
+# this target writes committed files (spare tables, pictures).
+.PHONY: signoff signoff-2.0 signoff-1.2
 signoff:
+	$(MAKE) --no-print-directory grade-top
+	$(MAKE) --no-print-directory metal-top
+	$(MAKE) --no-print-directory metal-spares metal-picture metal-spare-paths
+	$(MAKE) --no-print-directory metal-signoff
+	$(MAKE) --no-print-directory metal-views
+	$(MAKE) --no-print-directory metal-checks
+
+# Pictures and spare tables of the earlier releases, written under build/
+EARLIER := build/earlier
+
+# Release 2.0: the layouts of release 1.2, whose pins and outline the grade keeps, then both levels
+# of the grade, its sign-off, views and checks
+signoff-2.0:
 	$(MAKE) --no-print-directory chan-views
 	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory eco-top
-	$(MAKE) --no-print-directory grade-top grade-picture grade-spares
+	$(MAKE) --no-print-directory grade-top
+	@mkdir -p $(EARLIER)/2.0
+	QT_QPA_PLATFORM=offscreen CHAN_DEF=$(GRADE_CHAN_BUILD)/final/tdec_chan.def CHAN_PICTURE=$(EARLIER)/2.0/grade_chan_layout.png \
+	  openroad -exit -no_init flow/chan/picture.tcl
+	$(MAKE) --no-print-directory $(GRADE_TOP_WORDS) TOP_PICTURE_FILE=$(EARLIER)/2.0/grade_top_layout.png top-picture
+	python3 flow/spare_table.py --def $(GRADE_CHAN_BUILD)/final/tdec_chan.def --level tdec_chan --out $(EARLIER)/2.0/grade_spares_chan.rst
+	python3 flow/spare_table.py --def $(GRADE_TOP_BUILD)/final/tdec_top.def --level tdec_top --out $(EARLIER)/2.0/grade_spares_top.rst
 	$(MAKE) --no-print-directory grade-signoff
 	$(MAKE) --no-print-directory grade-views
 	$(MAKE) --no-print-directory grade-checks
@@ -93,9 +140,15 @@ signoff:
 # Release 1.2: every level as released in 1.1, its ECO, the sign-off command on both ECO
 # configurations, and the project's views and checks of the patched hierarchy
 signoff-1.2:
-	$(MAKE) --no-print-directory chan-views chan-picture
-	$(MAKE) --no-print-directory top-final top-picture
-	$(MAKE) --no-print-directory eco-top eco-picture
+	$(MAKE) --no-print-directory chan-views
+	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory eco-top
+	@mkdir -p $(EARLIER)/1.2
+	QT_QPA_PLATFORM=offscreen CHAN_DEF=$(CHAN_FINAL)/tdec_chan.def CHAN_PICTURE=$(EARLIER)/1.2/chan_layout.png \
+	  openroad -exit -no_init flow/chan/picture.tcl
+	$(MAKE) --no-print-directory TOP_PICTURE_FILE=$(EARLIER)/1.2/top_layout.png top-picture
+	$(ECO_PICTURE_PYTHON) flow/chan/eco_picture.py $(ECO_CHAN_FINAL)/tdec_chan.def $(CHAN_FINAL)/tdec_chan.def \
+	  $(EARLIER)/1.2/eco_chan_layout.png $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuffix .lef,$(CHAN_MACROS)))
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory eco-views
 	$(MAKE) --no-print-directory eco-checks
