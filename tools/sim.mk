@@ -47,3 +47,21 @@ sim-bench-grade: grade-src
 	  tools/run_bench.sh $(GRADE_BUILD)/tdec_chan.json $(SIM_BUILD)/grade_chan || status=1; \
 	  tools/run_bench.sh $(GRADE_BUILD)/tdec_top.json $(SIM_BUILD)/grade_top || status=1; \
 	  exit $$status
+
+# Release 2.1: both benches with the 2.1 tests on the 2.1 RTL, and the runs that show its changes on
+# the 2.0 RTL, where they fail
+.PHONY: sim-bench-metal sim-bench-metal-2.0
+
+sim-bench-metal: metal-src
+	@echo "== release 2.1 testbenches on the 2.1 RTL"
+	@status=0; \
+	  tools/run_bench.sh $(METAL_BUILD)/tdec_chan.json $(SIM_BUILD)/metal_chan || status=1; \
+	  tools/run_bench.sh $(METAL_BUILD)/tdec_top.json $(SIM_BUILD)/metal_top || status=1; \
+	  exit $$status
+
+sim-bench-metal-2.0: metal-src
+	@echo "== release 2.1 runs that show its changes, on the 2.0 RTL"
+	@status=0; \
+	  tools/run_bench.sh --misses metal/fault_runs.chan.txt $(METAL_BUILD)/tdec_chan_rtl20.json $(SIM_BUILD)/metal20_chan || status=1; \
+	  tools/run_bench.sh --misses metal/fault_runs.top.txt $(METAL_BUILD)/tdec_top_rtl20.json $(SIM_BUILD)/metal20_top || status=1; \
+	  exit $$status
