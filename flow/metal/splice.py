@@ -63,12 +63,18 @@ def main():
     differ = [name for name in order if name not in keys and start.get(name) != patched[name]]
     if differ:
         raise SystemExit(f"{len(differ)} held nets differ from the start, such as {differ[0]}")
+    # Count the clock nets, which must all be held
+    clocks = [name for name in order if "+ USE CLOCK" in start.get(name, "")]
+    moved = [name for name in clocks if name in keys]
+    if moved:
+        raise SystemExit(f"clock net {moved[0]} is among the changed nets")
     with open(out_path, "w") as handle:
         handle.writelines(head)
         for name in order:
             handle.write(patched[name])
         handle.writelines(tail)
-    print(f"{len(keys)} nets rerouted, {len(order) - len(keys)} nets equal to the start")
+    print(f"{len(keys)} nets rerouted, {len(order) - len(keys)} nets equal to the start, "
+          f"the {len(clocks)} clock nets among them")
 
 
 if __name__ == "__main__":
