@@ -112,7 +112,7 @@ ci:
 signoff:
 	$(MAKE) --no-print-directory grade-top
 	$(MAKE) --no-print-directory metal-top
-	$(MAKE) --no-print-directory metal-spares metal-picture metal-spare-paths
+	$(MAKE) --no-print-directory metal-clock metal-spares metal-picture metal-spare-paths
 	$(MAKE) --no-print-directory metal-signoff
 	$(MAKE) --no-print-directory metal-views
 	$(MAKE) --no-print-directory metal-checks

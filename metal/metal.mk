@@ -235,7 +235,11 @@ METAL_CHECK_WORDS = $(METAL_VIEW_WORDS) CHECKS_BUILD=$(METAL_BUILD)/checks SHIFT
   CHECKS_RTL_ROOT=$(METAL_SRC) CHECKS_CHAN_FUNC_SDC=$(GRADE_CHAN_SDC) CHECKS_TOP_FUNC_SDC=$(GRADE_TOP_SDC) \
   UTIL_TARGET=none
 
-.PHONY: metal-views metal-checks metal-signoff
+.PHONY: metal-views metal-checks metal-signoff metal-clock
+
+# core_clk insertion and skew across the changed hierarchy, which the frozen clock tree does not time
+metal-clock: $(METAL_TOP)/eco.done
+	$(MAKE) --no-print-directory $(METAL_CHECK_WORDS) check-clock-tree
 metal-views: $(METAL_TOP)/eco.done
 	$(MAKE) --no-print-directory $(METAL_VIEW_WORDS) views
 
