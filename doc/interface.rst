@@ -259,8 +259,10 @@ in the stream's partial word, are at least its length.
 Whenever a stream's sync flag clears (a drop or cut that rule 3 or 5 names, a
 disable or a decode error) while its engine holds an open frame, the engine
 abandons that frame at once without saving state, sends an abort quad and
-releases the stream. The data left in the buffer, complete frames included, is
-discarded when the next frame start is accepted. A stream is busy while its
+releases the stream. From release 2.1, a frame whose last symbol has been
+issued is complete, and a flag that clears after that sends no abort quad (see
+Requests that meet below). The data left in the buffer, complete frames
+included, is discarded when the next frame start is accepted. A stream is busy while its
 frame is open or its abort quad has not yet been sent, and not after its last
 MCU. STREAM_STATUS may show the abandoned words in use until the next
 accepted frame start empties the buffer.
@@ -404,7 +406,8 @@ afterwards as 1.
    * - 0x004
      - VERSION
      - RO
-     - bits 31:16 = 1, bits 3:0 = ENGINES
+     - bits 31:16 = 1, bits 7:4 = layout revision (0 up to release 2.0, 1
+       in release 2.1), bits 3:0 = ENGINES
    * - 0x008
      - AXI_ERR_COUNT
      - RW
@@ -539,11 +542,15 @@ Requests that meet
        decoding an MCU of it; the abort quad leaves the engine 9 core cycles
        after the switch decision, later if a context access or quad
        backpressure holds it
-   * - Loss of sync or a disable in the cycle in which the frame's last MCU
-       retires, or in the next
-     - the frame is complete: all its quads are sent and FRAME_COUNT counts
-       it, and an abort quad of the stream follows them; a loss two or more
-       cycles later finds the frame closed, and no abort quad is sent
+   * - Loss of sync or a disable after the frame's last symbol has been
+       issued, that is from the cycle in which the last symbol issues (T-1,
+       with T the cycle in which it retires) until the stream is released
+     - the frame is complete: all its quads are sent, FRAME_COUNT counts it,
+       the stream is released as after any complete frame, and no abort quad
+       is sent; a loss at T-2 or earlier cuts the frame, which ends in an
+       abort quad and is not counted (release 2.1; up to release 2.0 a loss
+       at T-1, T or T+1 also completed and counted the frame, but an abort
+       quad of the stream followed it)
    * - Loss of sync within a cycle of a decode error of the stream
      - as the error alone: one abort quad, ERROR_COUNT counts the error once
        and FRAME_COUNT does not count the frame

@@ -565,6 +565,10 @@ has 24 clusters (384 cells of 39,709) and the top 28 (448 cells of 44,116).
 The place of a cluster below is the lower left corner of its cells, from the
 die's lower left corner.
 
+Release 2.1 uses some of these spares (see *Release 2.1: metal-only
+revision*). The last column of each table names them, as the final layouts of
+2.1 connect them.
+
 .. rubric:: Spare clusters of ``tdec_chan``
 
 .. include:: grade_spares_chan.rst
@@ -572,3 +576,43 @@ die's lower left corner.
 .. rubric:: Spare clusters of ``tdec_top``
 
 .. include:: grade_spares_top.rst
+
+Release 2.1: metal-only revision
+--------------------------------
+
+Release 2.1 changes two functions of the 1.0 GHz grade in metal and via only.
+Every cell of release 2.0 keeps its master, place and orientation, filler and
+tap cells included, and only the wiring changes. The changes are made from the
+spare cells above, and each level is rewired on its own layers: M1 to M6 in the
+partition and M1 to M7 at the top. M7 to M9 of the partition and M8 and M9 of
+the top do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Change
+     - Logic
+   * - ``tdec_chan``
+     - A loss of sync or a disable after the frame's last symbol has been
+       issued sends no abort quad (interface, *Requests that meet*)
+     - each engine's ``lost`` flag of a stream is gated by ``!closing`` of
+       that stream, 8 flags in all
+   * - ``tdec_top``
+     - VERSION bits 7:4 read the layout revision, 1 in release 2.1
+     - bit 4 of the register read data is ORed with the decode of VERSION
+
+The loss window is taken from the engine's state rather than from
+``frame_end``, because the cone of ``frame_end`` starts at the context SRAM's
+read data on the partition's worst path, where a metal-only change can resize
+nothing. ``closing`` is set in the cycle after the last symbol retires. A loss
+in the cycle in which that symbol issues stops the loop one cycle later, when
+the symbol retires anyway, so the frame completes. ``lost`` is then low while
+the stream closes, and the abort that release 2.0 raised from it in the cycle
+after the retire is gone.
+
+The RTL of release 2.1 is the grade's patched copy with the patch in
+``metal/``. Its synthesis is the reference netlist for equivalence and is not
+laid out. A spare flop is used only where a change needs state, and 2.1 uses
+none, so the scan chains are those of release 2.0.
+
