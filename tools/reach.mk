@@ -41,3 +41,35 @@ reach-table: $(REACH_ECO_SOURCES) $(REACH_GRADE_SOURCES)
 	  $(call reach_levels,$(GRADE_BUILD),grade); \
 	  $(reach_table) || status=1; \
 	  exit $$status
+
+# Reach of the release 2.1 runs against release 2.0
+
+REACH_METAL_TOOLS ?= $(METAL_BUILD)/reach_tools
+
+# Monitors of 2.1: a copy of the grade's with the patch for the 2.1 tests
+$(REACH_METAL_TOOLS)/patch.done: $(wildcard grade/reach/*) metal/reach.patch
+	@echo "== reach monitors of release 2.1"
+	rm -rf $(REACH_METAL_TOOLS) && mkdir -p $(dir $(REACH_METAL_TOOLS)) && cp -r grade/reach $(REACH_METAL_TOOLS)
+	patch -p1 -N -s --no-backup-if-mismatch -d $(REACH_METAL_TOOLS) < metal/reach.patch \
+	  || { echo "metal/reach.patch does not apply"; exit 1; }
+	@touch $@
+
+# Every bench run of both levels with the 2.1 monitors, into REACH_BUILD/NAME: folder, name
+reach_metal_levels = \
+  for level in tdec_chan tdec_top; do \
+    python3 $(REACH_METAL_TOOLS)/reach_run.py $(1)/$$level.json $(REACH_METAL_TOOLS)/$${level}_reach.sv \
+      $(REACH_BUILD)/$(2)/$$level --jobs $(REACH_JOBS) --timeout $(REACH_TIMEOUT) --command '$(REACH_SIM)' || status=1; \
+  done
+
+.PHONY: reach-metal
+
+# Both releases, then the table, which fails on a missing or unreached case of 2.1
+reach-metal: $(REACH_METAL_TOOLS)/patch.done metal-src $(REACH_GRADE_SOURCES)
+	@echo "== reach of the release 2.0 and 2.1 runs"
+	@status=0; \
+	  $(call reach_metal_levels,$(GRADE_BUILD),2.0); \
+	  $(call reach_metal_levels,$(METAL_BUILD),2.1); \
+	  python3 $(REACH_METAL_TOOLS)/reach_metal.py $(REACH_BUILD) $(REACH_BUILD)/reach_metal_table.txt \
+	    --old $(GRADE_BUILD)/tdec_chan.json $(GRADE_BUILD)/tdec_top.json \
+	    --new $(METAL_BUILD)/tdec_chan.json $(METAL_BUILD)/tdec_top.json --gaps metal/reach_gaps.txt || status=1; \
+	  exit $$status
