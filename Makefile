@@ -80,12 +80,13 @@ EARLIER_CHECKS  := $(addprefix ci-earlier-,$(EARLIER_CONFIGS))
 $(EARLIER_CHECKS): ci-earlier-%: metal-src
 	signoff run signoff/$*.toml --only lock,design --out $(SIGNOFF_OUT)/ci_$* -j 2
 
-# Function checks of the sign-off command on both levels of release 2.1
+# Function checks of the sign-off command on both levels of release 2.1. The top's mutants are the
+# longest step of CI, so it takes the most jobs.
 ci-metal-chan: metal-src
 	signoff run signoff/tdec_chan_metal.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_chan_metal -j 4
 
 ci-metal-top: metal-src
-	signoff run signoff/tdec_top_metal.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_top_metal -j 4
+	signoff run signoff/tdec_top_metal.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_top_metal -j 8
 
 # Constraints of the 2.1 top on its resynthesized netlist
 metal-early-top: $(METAL_BUILD)/top_synth.done
