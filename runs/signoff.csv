@@ -44,6 +44,21 @@ tdec_chan_eco,setup_slack_ns,0.09544
 tdec_chan_eco,synth_cells,28860
 tdec_chan_eco,timed_endpoints,40775
 tdec_chan_eco,wire_length_um,381730
+tdec_chan_metal,bench_stream_switch_cycles,12
+tdec_chan_metal,bench_symbol_interval_cycles,2
+tdec_chan_metal,cell_area_um2,6026.89
+tdec_chan_metal,core_area_um2,25643.9
+tdec_chan_metal,die_area_um2,26340.3
+tdec_chan_metal,excepted_endpoints,18733
+tdec_chan_metal,exceptions,18
+tdec_chan_metal,hold_slack_ns,0.014132
+tdec_chan_metal,max_delays_ns,1
+tdec_chan_metal,period_ns,1
+tdec_chan_metal,power_mw,64.5939
+tdec_chan_metal,setup_slack_ns,0.049286
+tdec_chan_metal,synth_cells,28841
+tdec_chan_metal,timed_endpoints,40775
+tdec_chan_metal,wire_length_um,383951
 tdec_top,bench_cycles,24957
 tdec_top,bench_stream_switch_cycles,12
 tdec_top,bench_symbol_interval_cycles,2
@@ -92,3 +107,19 @@ tdec_top_eco,setup_slack_ns,0.114987
 tdec_top_eco,synth_cells,35896
 tdec_top_eco,timed_endpoints,49380
 tdec_top_eco,wire_length_um,373633
+tdec_top_metal,bench_cycles,29074
+tdec_top_metal,bench_stream_switch_cycles,12
+tdec_top_metal,bench_symbol_interval_cycles,2
+tdec_top_metal,cell_area_um2,6899.01
+tdec_top_metal,core_area_um2,107207
+tdec_top_metal,die_area_um2,195473
+tdec_top_metal,excepted_endpoints,20164
+tdec_top_metal,exceptions,23
+tdec_top_metal,hold_slack_ns,0.001647
+tdec_top_metal,max_delays_ns,1
+tdec_top_metal,period_ns,1
+tdec_top_metal,power_mw,298.067
+tdec_top_metal,setup_slack_ns,0.094325
+tdec_top_metal,synth_cells,37796
+tdec_top_metal,timed_endpoints,50981
+tdec_top_metal,wire_length_um,390332
