@@ -599,6 +599,12 @@ gives. ``make grade-integration-doc`` regenerates the grade's pin, lane and
 supply tables from its final DEF and fails unless they equal the tables above,
 apart from their source lines. They did in the release run.
 
+Release 2.1 is a metal-only revision of this grade. Its cells, places, pins,
+outline, supply grid and clock trees are those of release 2.0, and so are the
+tables of this section. Two functions change: a loss of sync after a frame's
+last symbol sends no abort quad, and VERSION bits 7:4 read the layout revision
+(1), so software can tell 2.1 from 2.0.
+
 .. list-table:: What differs at 1.0 GHz
    :header-rows: 1
 
@@ -688,8 +694,9 @@ Open items
 * Power and drop rest on the SRAMs' stated power, and every path that touches
   an SRAM is timed on its typical view under a 10% derate, so both are
   estimates.
-* A stream that loses sync in the cycle in which its last MCU retires, or in
-  the next, is counted in FRAME_COUNT with all its quads, and an abort quad
-  of the stream then follows them (the interface, *Requests that meet*). How
-  the top treats an abort quad after a complete frame was not checked.
+* Up to release 2.0, a stream that loses sync in the cycle in which its last
+  symbol issues or retires, or in the next, is counted in FRAME_COUNT with all
+  its quads, and an abort quad of the stream then follows them (the interface,
+  *Requests that meet*). How the top treats an abort quad after a complete
+  frame was not checked. Release 2.1 sends no such abort quad.
 * A scan capture is not constrained (see `Scan`_).
