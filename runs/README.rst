@@ -389,6 +389,76 @@ dash means the stage did not produce the figure.
      - \-
      - 0
      - 6,899
+   * - metal-dev-chan
+     - \-
+     - tdec_chan_metal
+     - ECO, whole sign-off: every check passed but record, before the first --record
+     - +0.049
+     - 0
+     - +0.014
+     - \-
+     - 0
+     - 6,027
+   * - metal-dev-top
+     - \-
+     - tdec_top_metal
+     - ECO, whole sign-off before the top's 2.1 tests: bench, coverage, mutants and gatesim failed on VERSION, levels and record on the partition's run
+     - +0.094
+     - 0
+     - +0.002
+     - \-
+     - 0
+     - 6,899
+   * - release-2.1-stopped
+     - 60062ed
+     - tdec_top_metal
+     - clean make signoff, stopped in sign-off: gatesim failed 24 of 24 on a bench check at power-up
+     - +0.094
+     - 0
+     - +0.002
+     - \-
+     - \-
+     - 6,899
+   * - release-2.1-chan
+     - 08a8e61
+     - tdec_chan_metal
+     - clean make signoff, whole sign-off: SIGNOFF PASS
+     - +0.049
+     - 0
+     - +0.014
+     - \-
+     - 0
+     - 6,027
+   * - release-2.1-top
+     - 08a8e61
+     - tdec_top_metal
+     - clean make signoff, whole sign-off: SIGNOFF PASS
+     - +0.094
+     - 0
+     - +0.002
+     - \-
+     - 0
+     - 6,899
+   * - release-2.1-chan-bars
+     - 08a8e61
+     - tdec_chan_metal
+     - signoff --release on the clean run: SIGNOFF PASS
+     - +0.049
+     - 0
+     - +0.014
+     - \-
+     - 0
+     - 6,027
+   * - release-2.1-top-bars
+     - 08a8e61
+     - tdec_top_metal
+     - signoff --release on the clean run: SIGNOFF PASS
+     - +0.094
+     - 0
+     - +0.002
+     - \-
+     - 0
+     - 6,899
 
 The trial is recorded in `trial.rst <trial.rst>`_. The top's routed runs are recorded in
 `top_first_route.rst <top_first_route.rst>`_, `top_clock_eco.rst <top_clock_eco.rst>`_ and
@@ -414,3 +484,8 @@ and ir, not drc or the function checks; the release runs checked everything. The
 grade's trial is recorded in `grade_trial.rst <grade_trial.rst>`_ and its closure by class in
 `grade_closure.rst <grade_closure.rst>`_, and release 2.0 in `release_2_0.rst <release_2_0.rst>`_; its trial rows give the placement's own timing, and the
 overflow of its routed runs was not recorded.
+Release 2.1's ECO is recorded in `metal_eco.rst <metal_eco.rst>`_ and release 2.1 in
+`release_2_1.rst <release_2_1.rst>`_. Its runs route no net globally beyond the changed ones,
+so overflow is not given; DRC is that of the sign-off command. The dev rows ran on the work tree
+before the release commit, with the same layouts as the release run.
+

@@ -7,31 +7,126 @@ coefficients of each 8 x 8 block and writes a 480 x 270 UYVY tile per stream to
 the frame store over AXI4. It is built in ASAP7 as four hardened channel
 partitions (`tdec_chan`) under an L-shaped top (`tdec_top`), in two speed
 grades with the same outline and pins: 850 MHz (release 1.2) and 1.0 GHz
-(release 2.0).
+(release 2.0). Release 2.1 is a metal-only revision of the 1.0 GHz grade.
 
 ![tdec_top of the 1.0 GHz grade, routed](runs/grade_top_layout.png)
 
 The picture is the routed top of the 1.0 GHz grade with its four partitions
-(commit 4490d79, `make signoff`). The notch for the packet engine is at the
-upper right, and the lane pins are on its two inner edges. The partition of the
-grade is [runs/grade_chan_layout.png](runs/grade_chan_layout.png), and the
-850 MHz layouts are [runs/top_layout.png](runs/top_layout.png) and
+(commit 4490d79, `make signoff` of release 2.0). The notch for the packet engine
+is at the upper right, and the lane pins are on its two inner edges. The
+partition of the grade is [runs/grade_chan_layout.png](runs/grade_chan_layout.png),
+the ECOs of release 2.1 are [runs/metal_chan_layout.png](runs/metal_chan_layout.png)
+and [runs/metal_top_layout.png](runs/metal_top_layout.png), and the 850 MHz
+layouts are [runs/top_layout.png](runs/top_layout.png) and
 [runs/chan_layout.png](runs/chan_layout.png).
 
-**Status: both grades signed off.** Release 2.0, the 1.0 GHz grade: one
-`make signoff` from a clean checkout of commit 4490d79 built the release 1.2
-layouts, then the grade's, and ended in SIGNOFF PASS for `tdec_chan_1g` and
-`tdec_top_1g`, and every check of `make grade-checks` passed on the grade's
-hierarchy. `signoff run --release` then passed on both
-([runs/release_2_0.rst](runs/release_2_0.rst)). Release 1.2, the 850 MHz grade,
-is commit 18ef323 ([runs/release_1_2.rst](runs/release_1_2.rst)); the same run
-rebuilt its layouts unchanged, and its two configurations passed sign-off
-again on them. Release 1.1 was commit 6d09510 and release 1.0
-commit ab72ed0. The RTL in `rtl/` is frozen at commit 7f375c4
-([runs/rtl_freeze.rst](runs/rtl_freeze.rst)); release 1.2 changes it by the
-patch in `eco/`, and the 1.0 GHz grade by that patch and the one in `grade/`.
+**Status: releases 2.1, 2.0 and 1.2 signed off.** Release 2.1: one
+`make signoff` from a clean checkout of commit 08a8e61 built the 1.0 GHz grade's
+layouts, ran the metal-only ECO on both levels, and ended in SIGNOFF PASS for
+`tdec_chan_metal` and `tdec_top_metal`, and every check of `make metal-checks`
+passed on the 2.1 hierarchy. `signoff run --release` then passed on both
+([runs/release_2_1.rst](runs/release_2_1.rst)). Release
+2.0, the 1.0 GHz grade, is commit 4490d79
+([runs/release_2_0.rst](runs/release_2_0.rst)), and release 1.2, the 850 MHz
+grade, is commit 18ef323 ([runs/release_1_2.rst](runs/release_1_2.rst)).
+`make signoff-2.0` still builds and signs off release 2.0 (both configurations
+passed again with the 2.1 scripts), and `make signoff-1.2` keeps release 1.2.
+Release 1.1 was commit 6d09510 and release 1.0 commit ab72ed0. The RTL in
+`rtl/` is frozen at commit 7f375c4 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst));
+release 1.2 changes it by the patch in `eco/`, the 1.0 GHz grade by that patch
+and the one in `grade/`, and release 2.1 by those and the one in `metal/`.
 
-## Targets of the 1.0 GHz grade
+## Release 2.1: metal-only revision of the 1.0 GHz grade
+
+Release 2.1 changes two functions of release 2.0 in metal and via only. Every
+cell of 2.0 keeps its master, place and orientation, and the changes are made
+from the spare cells that 2.0 carries. The specification's *Release 2.1:
+metal-only revision* section states the rules, and
+[runs/metal_eco.rst](runs/metal_eco.rst) records the ECO.
+
+- Partition: a loss of sync or a disable that comes after a frame's last
+  symbol has been issued no longer sends an abort quad. In 2.0 a loss in the
+  cycle in which the last symbol issued, in its retire cycle or in the next
+  completed and counted the frame and then sent an abort quad of the stream.
+  Now the frame is complete, FRAME_COUNT counts it and the stream is released
+  as after any complete frame, while a loss two or more cycles before the
+  retire still cuts the frame. An abort quad now always marks a cut frame. The
+  window is taken from the engine's `closing` flag, not from `frame_end`, whose
+  cone starts at the partition's worst path.
+- Top: VERSION bits 7:4 read the layout revision, 0 up to release 2.0 and 1 in
+  2.1, so VERSION reads 0x0001_0012.
+- Spares: 10 gates in 6 clusters of the partition (6 `AND2x2`, 2 `INVx2` and
+  2 `OR2x2`) and 2 gates in one cluster of the top (an `INVx2` and an `OR2x2`).
+  No spare flop is used, so the scan chains are those of 2.0. The
+  specification's spare tables name each used spare.
+- Routing: only the changed nets, 32 in the partition and 5 at the top, were
+  rerouted, on M2 to M6 and M2 to M7, with every other net held as special
+  wiring. No cell was added, removed, moved or resized, and the base layers,
+  clock tree, ports, pins and outline of 2.0 are unchanged (sign-off, frozen).
+- Tests: a patch of its own over the locked benches (`metal/tests.patch`).
+  `end_disable` and `end_loss` sweep a disable and a loss across the last
+  symbol of a frame on both engines, and `regmap` expects the new VERSION.
+  They fail on the 2.0 RTL (`make bench-metal-2.0`) and pass on 2.1
+  (`make bench-metal`). `errors`, `abort`, `cfg_reset` and `reset_all` now
+  reach the three cases that no earlier release reached, and `reset_all`
+  meets an open frame again at 1.0 ns. The reference model has the new rule.
+
+Figures of 2.1 come from the `make signoff` run of commit 08a8e61, those of
+2.0 from the run of commit 4490d79. SS is the slow corner with extracted
+parasitics and 5% derates.
+
+| Figure | 2.0 (4490d79) | 2.1 (08a8e61) |
+|---|---|---|
+| Partition setup / hold, sign-off | +49.3 / +13.9 ps | +49.3 / +14.1 ps |
+| Top setup / hold, sign-off | +94.3 / +1.6 ps | +94.3 / +1.6 ps |
+| Flat func setup at SS / hold at FF | +39.1 / +3.7 ps | +39.1 / +3.8 ps |
+| Flat shift hold at SS / FF | +24.1 / +0.3 ps | +24.1 / +0.3 ps |
+| Worst path through a used spare, setup / hold | none | +341.5 ps at SS / +36.0 ps at FF |
+| core_clk insertion / skew at SS | 534.8 / 94.2 ps | 534.8 / 94.2 ps |
+| rx_clk insertion / skew, worst | 302.6 / 43.2 ps | 302.6 / 43.2 ps |
+| Lane pin-to-D at SS / FF | 9.6 / 8.7 ps | 9.6 / 8.7 ps |
+| Gray buses, delay / skew | 159.1 / 55.8 ps | 159.1 / 55.8 ps |
+| Partition cells placed / cell area | 39,709 / 6,026.9 um2 | 39,709 / 6,026.9 um2 |
+| Top cells placed / cell area | 44,116 / 6,899.0 um2 | 44,116 / 6,899.0 um2 |
+| Cells added / removed / moved / resized | none | 0 / 0 / 0 / 0 at both levels |
+| Spares used, partition / top | 0 / 0 | 10 / 2 |
+| Nets rerouted, partition / top | none | 32 / 5 |
+| Wire length, partition / top | 383,545 / 390,280 um | 383,951 / 390,332 um |
+| SLVT, partition / top | 4.8 / 4.1% | 4.8 / 4.1% |
+| Power at the workload | 298.1 mW | 298.1 mW |
+| Drop, partition / top / both | 0.52 / 1.17 / 1.69% | 0.52 / 1.17 / 1.69% |
+| Directed cases reached | 95 of 98 | 115 of 115 (2.1 benches) |
+| Mutants caught, partition / top | 28 and 17 / 28 and 18 | 28 and 17 / 28 and 18 |
+| Coverage, lines / branches | 100 / 100%, 100 / 99.7% | 100 / 100%, 100 / 99.7% |
+
+The partition's and the top's worst paths are those of 2.0 (the context SRAM's
+read data into the bit reader, and the inverse transform's last stage), since
+the ECO leaves them untouched. The worst hold at the top is still the shift
+mode's `axi_wready` into `u_axi.w_sent` at FF. It is timed through the scan
+flop's unconditional hold arc on `D`, which stays on with `SE` held at 1, so it
+stands for no real path in shift mode; the functional check of the same path
+(+3.8 ps flat at FF) is the real one. The constraints are not changed
+([runs/metal_eco.rst](runs/metal_eco.rst)).
+
+Open for release 2.1, with their reasons:
+
+- The spare plan finds the nets that it rewires by random simulation, and the
+  top's VERSION select is a net of another read data bit. Equivalence proves
+  both levels' results.
+- The new channel runs place the loss by the credit of the frame's second row
+  and rely on two pipeline delays being equal (the retire to the last quad,
+  and a loss to the abort quad of a waiting frame). A pipeline change makes
+  them fail rather than pass, and the reach monitors count each offset in the
+  design. The monitors infer the T-2 offset, where no frame end exists, from
+  the frame's symbol count.
+- `reset_all` and `cfg_reset` of 2.1 rely on the bench's measured timing and
+  handshake (the run fails with a message if the frame is no longer open or
+  the request is not where it expects it).
+- Every item listed as open for 2.0 and 1.2 below still holds, except the
+  three bench gaps and the `reset_all` frame, which the 2.1 benches close, and
+  the abort quad after a complete frame, which 2.1 removes.
+
+## Targets of the 1.0 GHz grade, release 2.0
 
 Figures come from the sign-off command (`signoff`) and from the project's own
 checks (`make grade-checks`), in the `make signoff` run of commit 4490d79. SS
@@ -130,11 +225,12 @@ Open for the 1.0 GHz grade, with their reasons:
   input `axi_wready` into `u_axi.w_sent`, held against its minimum input delay
   of 0. The core_clk skew is 5.8 ps below its limit.
 - `reset_all` still passes and reaches its case, but on the grade its reset
-  meets no open frame, which it did on release 1.2. The bench cannot change, so
-  this stays as it is.
+  meets no open frame, which it did on release 1.2. The locked bench cannot
+  change; release 2.1's test patch makes it meet an open frame again.
 - The three cases that neither release reaches are gaps of the locked
   benches: the end-of-payload check (`errors`, `abort`) and a cfg reset while
-  the core performs a request (`cfg_reset`).
+  the core performs a request (`cfg_reset`). Release 2.1's test patch reaches
+  all three, on the 2.0 RTL too.
 - Everything listed as open for release 1.2 below holds for the grade too,
   except the core_clk skew figure.
 
@@ -247,9 +343,13 @@ team's synthesis, layout, simulation and equivalence tools named in
 | Command | What it does |
 |---|---|
 | `make test` | model self-tests, generated cases against their generator, both testbenches in the simulator |
-| `make ci` | what CI runs: the above checks, the sign-off command's function checks on both 850 MHz levels (with coverage and mutants), the grade partition's flow through placement with its floorplan check, equivalence proof and early check, the early check of the top, and lock, design and bench of the ECO and grade configurations |
-| `make signoff` | the release 1.2 layouts without their sign-off, then both levels of the 1.0 GHz grade from the sources to GDS with their pictures and spare tables, the sign-off command on `tdec_chan_1g` and `tdec_top_1g` (recording their figures in runs/signoff.csv), then the grade's views and checks |
-| `make signoff-1.2` | release 1.2 as released: the 1.1 flows, the ECO, the sign-off command on both ECO configurations, views and checks of the patched hierarchy |
+| `make ci` | what CI runs: the above checks and the 2.1 model's, the sign-off command's function checks on both levels of release 2.1 (with coverage and mutants), the grade partition's flow through placement with its floorplan check, equivalence proof and early check, the early check of the 2.1 top on its resynthesized netlist, and lock and design of every earlier configuration |
+| `make signoff` | release 2.1: both levels of the 1.0 GHz grade from the sources to GDS without their sign-off, the metal-only ECO on each with its clock measurement, spare tables, pictures and spare paths, the sign-off command on `tdec_chan_metal` and `tdec_top_metal` (recording their figures in runs/signoff.csv), then the views and checks of the 2.1 hierarchy |
+| `make signoff-2.0` | release 2.0 as released: the release 1.2 layouts, the grade's layouts, the sign-off command on `tdec_chan_1g` and `tdec_top_1g`, the grade's views and checks; its pictures and spare tables go to build/earlier/2.0 |
+| `make signoff-1.2` | release 1.2 as released: the 1.1 flows, the ECO, the sign-off command on both ECO configurations, views and checks of the patched hierarchy; its pictures go to build/earlier/1.2 |
+| `make metal-chan metal-top`, `make metal-signoff` | the 2.1 ECO on each level, and the sign-off command on it |
+| `make metal-views`, `make metal-checks` | the 2.1 hand-off views into build/metal/views, and the project's checks of its hierarchy |
+| `make bench-metal`, `make bench-metal-2.0`, `make reach-metal` | the 2.1 benches on the 2.1 RTL, the runs that show its changes on the 2.0 RTL (where they fail), and both releases' directed runs with the reach monitors of 2.1 and their table |
 | `make grade-chan grade-top`, `make grade-signoff` | the grade's layouts, and the sign-off command on them |
 | `make grade-views`, `make grade-checks` | the grade's hand-off views into build/grade/views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode), and the project's checks of its hierarchy, as listed under "Targets" |
 | `make bench-grade`, `make reach-table` | the release 1.2 benches on the grade's RTL in the simulator, and both releases' directed runs with the reach monitors and their table |
