@@ -113,15 +113,21 @@ Releases 2.0 and 1.2
 --------------------
 
 ``make signoff-2.0`` ran in the work tree of commit 08a8e61 with the build
-folder of the release 2.0 run, where its layouts were up to date (make redid
-the 1.1 top's synthesis and the 1.2 ECO's cones, whose rules go by file dates,
-and both came out equal, so no layout step ran again). The layouts
+folder of the release 2.0 run, where its layouts were up to date. make redid,
+by file dates, the 1.1 and 2.0 top syntheses, the 1.2 ECO's cones, the 1.2
+partition's views and the 1.2 top's GDS; the netlists came out equal, so no
+placement or routing step ran again. The layouts
 of release 2.0 that the 2.1 run built from a clean checkout are byte-equal to
 that folder's (DEF and netlist of both levels, and the 2.1 plans on top of
 them). ``tdec_chan_1g`` ended in SIGNOFF PASS with 29 passed and
 ``tdec_top_1g`` with 30 passed, and every check of ``make grade-checks``
 passed (6,573 s). Its pictures and spare tables went to ``build/earlier/2.0``
 and equal those that release 2.0 committed.
+
+``make signoff-1.2`` then ran in the same work tree. ``tdec_chan_eco`` ended in
+SIGNOFF PASS with 29 passed and ``tdec_top_eco`` with 30 passed, and every
+check of ``make eco-checks`` passed (4,078 s). Its pictures went to
+``build/earlier/1.2`` and equal the committed ones.
 
 CI (``.ci/run``, empty HOME) passed on a clean clone of 08a8e61 in 1,030 s,
 while the release's top run shared the machine. A run of 60062ed, with the

@@ -29,8 +29,8 @@ passed on the 2.1 hierarchy. `signoff run --release` then passed on both
 2.0, the 1.0 GHz grade, is commit 4490d79
 ([runs/release_2_0.rst](runs/release_2_0.rst)), and release 1.2, the 850 MHz
 grade, is commit 18ef323 ([runs/release_1_2.rst](runs/release_1_2.rst)).
-`make signoff-2.0` still builds and signs off release 2.0 (both configurations
-passed again with the 2.1 scripts), and `make signoff-1.2` keeps release 1.2.
+`make signoff-2.0` and `make signoff-1.2` still build and sign them off: both
+passed again with the 2.1 scripts, on layouts equal to the released ones.
 Release 1.1 was commit 6d09510 and release 1.0 commit ab72ed0. The RTL in
 `rtl/` is frozen at commit 7f375c4 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst));
 release 1.2 changes it by the patch in `eco/`, the 1.0 GHz grade by that patch
