@@ -190,6 +190,11 @@ Checks of the result
   2.1 RTL.
 - The partition's SS slack from the layout's own timer is +41.5 ps setup and
   +43.1 ps hold, as in 2.0.
+- Both own checks were seen to fail on a bad input. ``splice.py`` given a
+  start DEF in which one point of ``clknet_leaf_78_core_clk`` had moved by
+  36 nm failed with "1 held nets differ from the start". ``eco_plan.py check``
+  given the partition's 2.0 netlist failed with 120 of 8,970 sinks differing
+  (the loss logic's loads, such as ``g_engine[0].u_engine.rd_ptr[0]``).
 
 Shift-mode hold on ``u_axi.w_sent``
 -----------------------------------
