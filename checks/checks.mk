@@ -144,10 +144,12 @@ check-gray-bus-top-%: $(FLAT_INPUTS)
 	$(call run_check,$(CHECKS_BUILD)/logs/gray_bus_top_$*.log,$(call flat_env,func,$*) \
 	  CHECKS_REPORT=$(CHECKS_BUILD)/gray_bus_top_$*.rpt $(call layout_script,checks/gray_bus.tcl,$(CHECKS_THREADS)))
 
-# Flat timing, one mode and corner a session
+# Flat timing, one mode and corner a session, with setup held to a floor in ps
+CHECKS_SETUP_FLOOR_PS ?= 0
+
 check-flat-timing-%: $(FLAT_INPUTS)
 	$(call run_check,$(CHECKS_BUILD)/logs/flat_timing_$*.log,\
-	  $(call flat_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
+	  $(call flat_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) CHECKS_SETUP_FLOOR_PS=$(CHECKS_SETUP_FLOOR_PS) \
 	  CHECKS_REPORT=$(CHECKS_BUILD)/flat_timing_$*.rpt $(call layout_script,checks/flat_timing.tcl,$(CHECKS_THREADS)))
 
 # Clock insertion and skew at SS

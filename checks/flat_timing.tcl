@@ -4,6 +4,7 @@ source [file dirname [info script]]/flat_load.tcl
 
 set report_file $env(CHECKS_REPORT)
 set failed 0
+set setup_floor [expr {[info exists env(CHECKS_SETUP_FLOOR_PS)] ? $env(CHECKS_SETUP_FLOOR_PS) : 0}]
 
 # Time setup and hold over the whole top
 set handle [open $report_file w]
@@ -15,12 +16,13 @@ foreach {check min_max} {setup max hold min} {
     exit 1
   }
   set tns [sta::format_time [sta::total_negative_slack_cmd $min_max] 1]
-  set verdict [expr {$wns >= 0 ? "pass" : "FAIL"}]
-  if {$wns < 0} {
+  set limit [expr {$check eq "setup" ? $setup_floor : 0}]
+  set verdict [expr {$wns >= $limit ? "pass" : "FAIL"}]
+  if {$wns < $limit} {
     set failed 1
   }
-  set line [format "flat_timing %-5s %-2s %-5s WNS %8.1f ps  TNS %10.1f ps  limit 0 ps  %s" \
-    $mode $corner $check $wns $tns $verdict]
+  set line [format "flat_timing %-5s %-2s %-5s WNS %8.1f ps  TNS %10.1f ps  limit %s ps  %s" \
+    $mode $corner $check $wns $tns $limit $verdict]
   puts $line
   puts $handle $line
 }
