@@ -18,6 +18,7 @@ include flow/top/integration.mk
 include eco/eco.mk
 include grade/grade.mk
 include metal/metal.mk
+include power/power.mk
 include tools/reach.mk
 
 SIGNOFF_OUT := build/signoff
@@ -72,27 +73,40 @@ early-top: $(TOP_NETLIST)
 	signoff run signoff/tdec_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/early_top
 
 # Lock and design checks of the earlier releases' configurations, whose RTL is frozen and signed off
-EARLIER_CONFIGS := tdec_chan tdec_top tdec_chan_eco tdec_top_eco tdec_chan_1g tdec_top_1g
+EARLIER_CONFIGS := tdec_chan tdec_top tdec_chan_eco tdec_top_eco tdec_chan_1g tdec_top_1g tdec_chan_metal tdec_top_metal
 EARLIER_CHECKS  := $(addprefix ci-earlier-,$(EARLIER_CONFIGS))
 
-.PHONY: $(EARLIER_CHECKS) ci-metal-chan ci-metal-top metal-early-top metal-model-test
+.PHONY: $(EARLIER_CHECKS) metal-early-top metal-model-test
 
 $(EARLIER_CHECKS): ci-earlier-%: metal-src
 	signoff run signoff/$*.toml --only lock,design --out $(SIGNOFF_OUT)/ci_$* -j 2
 
-# Function checks of the sign-off command on both levels of release 2.1. The top's mutants are the
+# Function checks of the sign-off command on both levels of release 2.2. The top's mutants are the
 # longest step of CI, so it takes the most jobs.
-ci-metal-chan: metal-src
-	signoff run signoff/tdec_chan_metal.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_chan_metal -j 4
+.PHONY: ci-power-chan ci-power-top power-early-chan power-early-top
 
-ci-metal-top: metal-src
-	signoff run signoff/tdec_top_metal.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_top_metal -j 8
+ci-power-chan: power-src
+	signoff run signoff/tdec_chan_lp.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_chan_lp -j 4
+
+ci-power-top: power-src
+	signoff run signoff/tdec_top_lp.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_top_lp -j 8
+
+# Constraints and taps of the 2.2 partition on its placed layout, and the 2.2 top's constraints on
+# its netlist
+power-early-chan: power-chan-flow
+	signoff run signoff/tdec_chan_lp.toml --early $(POWER_CHAN_BUILD)/placed/tdec_chan.def --out $(SIGNOFF_OUT)/early_chan_lp
+
+# The partitions have no timing view here, so the netlist does not depend on the order of the build.
+power-early-top: power-src
+	$(MAKE) --no-print-directory TOP_BUILD=$(POWER_BUILD)/top_synth TOP_SDC=$(GRADE_TOP_SDC) TOP_SOURCES="$(power_top_sources)" \
+	  TOP_THREADS=$(POWER_THREADS) TOP_CHAN_VIEWS=$(POWER_BUILD)/no_views top-synth
+	signoff run signoff/tdec_top_lp.toml --early $(POWER_BUILD)/top_synth/synth/tdec_top.v --out $(SIGNOFF_OUT)/early_top_lp
 
 # Constraints of the 2.1 top on its resynthesized netlist
 metal-early-top: $(METAL_BUILD)/top_synth.done
 	signoff run signoff/tdec_top_metal.toml --early $(METAL_TOP_NETLIST) --out $(SIGNOFF_OUT)/early_top_metal
 
-# Reference model of release 2.1
+# Reference model of releases 2.1 and 2.2, whose function is the same
 metal-model-test: metal-src
 	@echo "== release 2.1 reference model self-tests"
 	cd $(METAL_SRC) && python3 -m unittest discover -s tests/gen
@@ -101,25 +115,42 @@ metal-model-test: metal-src
 ci:
 	@status=0; \
 	  $(MAKE) -k model-test cases-check metal-model-test || status=1; \
-	  $(MAKE) -k -j 3 --output-sync=target ci-metal-chan ci-metal-top grade-chan-flow || status=1; \
-	  $(MAKE) -k -j 3 --output-sync=target grade-early-chan metal-early-top grade-sdc-check || status=1; \
+	  $(MAKE) -k -j 3 --output-sync=target ci-power-chan ci-power-top power-chan-flow || status=1; \
+	  $(MAKE) -k -j 3 --output-sync=target power-early-chan power-early-top grade-sdc-check || status=1; \
 	  $(MAKE) -k -j 6 --output-sync=target $(EARLIER_CHECKS) || status=1; \
 	  exit $$status
 
-# Release 2.1: both levels of the 1.0 GHz grade to GDS without their sign-off, the metal-only ECO on
-# each, the sign-off command on both, and the project's views and checks of the 2.1 hierarchy. Only
-# this target writes committed files (spare tables, pictures).
-.PHONY: signoff signoff-2.0 signoff-1.2
+# Release 2.2: both levels of the power-recovered grade to GDS, their clocks measured, the sign-off
+# command on both, the project's views and checks of the 2.2 hierarchy with the clock gate check, and
+# the power record. Only this target writes committed files (spare tables, pictures, power record).
+.PHONY: signoff signoff-2.1 signoff-2.0 signoff-1.2
 signoff:
-	$(MAKE) --no-print-directory grade-top
-	$(MAKE) --no-print-directory metal-top
-	$(MAKE) --no-print-directory metal-clock metal-spares metal-picture metal-spare-paths
-	$(MAKE) --no-print-directory metal-signoff
-	$(MAKE) --no-print-directory metal-views
-	$(MAKE) --no-print-directory metal-checks
+	$(MAKE) --no-print-directory power-top
+	$(MAKE) --no-print-directory power-clock power-spares power-picture
+	$(MAKE) --no-print-directory power-signoff
+	$(MAKE) --no-print-directory power-views
+	$(MAKE) --no-print-directory power-checks
+	$(MAKE) --no-print-directory power-table
 
 # Pictures and spare tables of the earlier releases, written under build/
 EARLIER := build/earlier
+
+# Release 2.1: both levels of the 1.0 GHz grade to GDS without their sign-off, the metal-only ECO on
+# each, the sign-off command on both, and the project's views and checks of the 2.1 hierarchy
+signoff-2.1:
+	$(MAKE) --no-print-directory grade-top
+	$(MAKE) --no-print-directory metal-top
+	$(MAKE) --no-print-directory metal-clock metal-spare-paths
+	@mkdir -p $(EARLIER)/2.1
+	python3 flow/spare_table.py --def $(METAL_CHAN_FINAL)/tdec_chan.def --level tdec_chan --used 2.1 --out $(EARLIER)/2.1/grade_spares_chan.rst
+	python3 flow/spare_table.py --def $(METAL_TOP_FINAL)/tdec_top.def --level tdec_top --used 2.1 --out $(EARLIER)/2.1/grade_spares_top.rst
+	$(METAL_PICTURE_PYTHON) flow/metal/picture.py $(METAL_CHAN_FINAL)/tdec_chan.def $(METAL_CHAN)/eco/changed_nets.txt \
+	  $(EARLIER)/2.1/metal_chan_layout.png $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuffix .lef,$(CHAN_MACROS)))
+	$(METAL_PICTURE_PYTHON) flow/metal/picture.py $(METAL_TOP_FINAL)/tdec_top.def $(METAL_TOP)/eco/changed_nets.txt \
+	  $(EARLIER)/2.1/metal_top_layout.png $(METAL_CHAN_VIEWS)/tdec_chan.lef $(FLOW_HOME)/platforms/asap7/lef/$(TOP_MACROS).lef
+	$(MAKE) --no-print-directory metal-signoff
+	$(MAKE) --no-print-directory metal-views
+	$(MAKE) --no-print-directory metal-checks
 
 # Release 2.0: the layouts of release 1.2, whose pins and outline the grade keeps, then both levels
 # of the grade, its sign-off, views and checks

@@ -1,0 +1,134 @@
+# Release 2.2: power recovery of the 1.0 GHz grade
+#
+# The sources are the 2.1 copy with the patches below on top. Both levels are laid out anew with the
+# grade's flows and floorplan, and the top builds a tree on each of its clock gates.
+
+POWER_BUILD   := build/power
+POWER_SRC     := $(POWER_BUILD)/src
+POWER_PATCHES := power/rtl.patch power/tests.patch
+POWER_THREADS := 8
+
+power_chan_sources = $(sort $(wildcard $(POWER_SRC)/rtl/common/*.sv)) $(sort $(wildcard $(POWER_SRC)/rtl/chan/*.sv))
+power_top_sources  = $(power_chan_sources) $(sort $(wildcard $(POWER_SRC)/rtl/top/*.sv))
+
+.PHONY: power-src power-chan-place power-chan-flow power-chan power-top-place power-top
+
+# Patched copy: the 2.1 copy, then the patches, and design descriptions of 2.2
+power-src: $(POWER_BUILD)/src.done
+
+$(POWER_BUILD)/src.key: eco-stamps $(METAL_BUILD)/src.done
+	$(call chan_stamp,,$(METAL_BUILD)/src.key $(POWER_PATCHES) metal/design_metal.py grade/design_grade.py eco/design_copy.py)
+
+$(POWER_BUILD)/src.done: $(POWER_BUILD)/src.key
+	@echo "== release 2.2 sources"
+	rm -rf $(POWER_SRC) && mkdir -p $(POWER_BUILD) && cp -r $(METAL_SRC) $(POWER_SRC)
+	for patch in $(POWER_PATCHES); do \
+	  [ ! -s $$patch ] || patch -p1 -N -s --no-backup-if-mismatch -d $(POWER_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	python3 metal/design_metal.py $(POWER_SRC) design.json $(POWER_BUILD)/tdec_top.json
+	python3 metal/design_metal.py $(POWER_SRC) designs/tdec_chan.json $(POWER_BUILD)/tdec_chan.json
+	@touch $@
+
+# Partition: the grade's flow on the 2.2 sources, in a build folder of its own
+POWER_CHAN_BUILD := $(POWER_BUILD)/chan_flow
+POWER_CHAN_WORDS = CHAN_BUILD=$(POWER_CHAN_BUILD) CHAN_SDC=$(GRADE_CHAN_SDC) CHAN_CONFIG=flow/chan/config_lp.mk \
+  CHAN_SOURCES="$(power_chan_sources)" CHAN_THREADS=$(POWER_THREADS) CHAN_GATE_SIZES="$(POWER_CHAN_GATES)" \
+  CHAN_LAYOUT_HOOKS="$(CHAN_LAYOUT_HOOKS) flow/chan/config_1g.mk flow/chan/config_lp.mk" \
+  CHAN_PLACE_HOOKS="$(CHAN_PLACE_HOOKS) flow/chan/config_1g.mk flow/chan/config_lp.mk flow/spares.tcl"
+POWER_CHAN_GATES :=
+
+power-chan-place: $(POWER_BUILD)/src.done
+	$(MAKE) --no-print-directory $(POWER_CHAN_WORDS) chan-place
+
+power-chan-flow: $(POWER_BUILD)/src.done
+	$(MAKE) --no-print-directory $(POWER_CHAN_WORDS) chan-flow
+
+power-chan: $(POWER_BUILD)/src.done
+	$(MAKE) --no-print-directory $(POWER_CHAN_WORDS) chan-views
+
+# Top: the grade's flow with the 2.2 partition's views, and trees on the clock gates
+POWER_TOP_BUILD := $(POWER_BUILD)/top_flow
+POWER_TOP_WORDS = TOP_BUILD=$(POWER_TOP_BUILD) TOP_SDC=$(GRADE_TOP_SDC) TOP_SOURCES="$(power_top_sources)" \
+  TOP_CONFIG=flow/top/config_lp.mk TOP_THREADS=$(POWER_THREADS) \
+  TOP_FLOORPLAN_HOOKS="$(TOP_FLOORPLAN_HOOKS) flow/top/config_1g.mk flow/top/config_lp.mk" \
+  TOP_PLACE_HOOKS="$(TOP_PLACE_HOOKS) flow/top/config_1g.mk flow/spares.tcl" \
+  TOP_CTS_HOOKS="$(TOP_CTS_HOOKS) flow/top/clock_gates.tcl flow/top/gate_balance.tcl" \
+  TOP_CHAN_VIEWS=$(POWER_CHAN_BUILD)/views TOP_CHAN_GDS=$(POWER_CHAN_BUILD)/final/tdec_chan.gds \
+  TOP_SIGNOFF_OUT=build/signoff/tdec_top_lp
+
+power-top-place: $(POWER_BUILD)/src.done
+	$(MAKE) --no-print-directory $(POWER_TOP_WORDS) top-place
+
+power-top: power-chan
+	$(MAKE) --no-print-directory $(POWER_TOP_WORDS) top-final
+
+# Hand-off views and the project's checks of the 2.2 hierarchy, with the recovery's setup floor
+POWER_SETUP_FLOOR_PS := 25
+POWER_VIEW_WORDS = $(POWER_CHAN_WORDS) $(POWER_TOP_WORDS) VIEWS=$(POWER_BUILD)/views CHAN_VIEWS=$(POWER_CHAN_BUILD)/views \
+  VIEWS_CHAN_SDCS="func:$(GRADE_CHAN_SDC) shift:constraints/tdec_chan.shift.sdc" \
+  VIEWS_TOP_SDCS="func:$(GRADE_TOP_SDC) shift:constraints/tdec_top.shift.sdc"
+POWER_CHECK_WORDS = $(POWER_VIEW_WORDS) CHECKS_BUILD=$(POWER_BUILD)/checks SHIFT_PROOF_BUILD=$(POWER_BUILD)/shift_proof \
+  CHAN_FINAL_DEF=$(POWER_CHAN_BUILD)/final/tdec_chan.def TOP_FINAL_DEF=$(POWER_TOP_BUILD)/final/tdec_top.def \
+  CHECKS_CHAN_DEF=$(POWER_CHAN_BUILD)/final/tdec_chan.def CHECKS_TOP_DEF=$(POWER_TOP_BUILD)/final/tdec_top.def \
+  CHECKS_CHAN_FLOORPLAN=$(POWER_CHAN_BUILD)/results/asap7/tdec_chan/base/2_floorplan.odb \
+  CHECKS_CHAN_PLACED=$(POWER_CHAN_BUILD)/placed/tdec_chan.def \
+  CHECKS_CHAN_CHAINS=$(POWER_CHAN_BUILD)/reports/asap7/tdec_chan/base/scan_chains.txt \
+  CHECKS_TOP_CHAINS=$(POWER_TOP_BUILD)/reports/asap7/tdec_top/base/scan_chains.txt \
+  CHECKS_SIGNOFF_TOP=$(SIGNOFF_OUT)/tdec_top_lp CHECKS_SIGNOFF_CHAN=$(SIGNOFF_OUT)/tdec_chan_lp \
+  CHECKS_RTL_ROOT=$(POWER_SRC) CHECKS_CHAN_FUNC_SDC=$(GRADE_CHAN_SDC) CHECKS_TOP_FUNC_SDC=$(GRADE_TOP_SDC) \
+  CHECKS_SETUP_FLOOR_PS=$(POWER_SETUP_FLOOR_PS) UTIL_TARGET=none
+
+.PHONY: power-views power-checks power-signoff power-clock power-gates power-gates-bad power-table power-picture
+
+# core_clk insertion and skew across the hierarchy
+power-clock: $(POWER_TOP_BUILD)/final.done
+	$(MAKE) --no-print-directory $(POWER_CHECK_WORDS) check-clock-tree
+
+power-views: $(POWER_TOP_BUILD)/final.done
+	$(MAKE) --no-print-directory $(POWER_VIEW_WORDS) views
+
+# The grade's checks, then each added clock gate against its enable and its bank's accesses
+power-checks: $(POWER_TOP_BUILD)/final.done
+	$(MAKE) --no-print-directory $(POWER_CHECK_WORDS) -k checks
+	$(MAKE) --no-print-directory power-gates
+
+# Sign-off of the partition, then of the top with the partition's views
+power-signoff: $(POWER_TOP_BUILD)/final.done
+	signoff run signoff/tdec_chan_lp.toml --out $(SIGNOFF_OUT)/tdec_chan_lp -j 8 --record
+	signoff run signoff/tdec_top_lp.toml --out $(SIGNOFF_OUT)/tdec_top_lp -j 8 --record
+
+# Every clock gate of both levels against its enable and its bank's accesses in the workload
+POWER_GATES := $(POWER_BUILD)/gates
+
+power-gates:
+	@mkdir -p $(POWER_GATES)
+	@status=0; for level in chan top; do \
+	  python3 flow/power/gate_check.py $(SIGNOFF_OUT)/tdec_$${level}_lp $(SIGNOFF_OUT)/tdec_$${level}_lp/layout/final.v \
+	    $(POWER_GATES)/$$level.txt > $(POWER_GATES)/$$level.log 2>&1 || { tail -5 $(POWER_GATES)/$$level.log; status=1; }; \
+	  grep -E "^(Result|Largest)" $(POWER_GATES)/$$level.txt; \
+	done; exit $$status
+
+# The same check on activity made bad on purpose, which it must fail
+power-gates-bad:
+	flow/power/gate_check_bad.sh $(SIGNOFF_OUT)/tdec_chan_lp $(SIGNOFF_OUT)/tdec_chan_lp/layout/final.v $(POWER_GATES)/bad_chan
+
+# Spare cell tables of the specification, from the 2.2 layouts, whose spares are all free
+power-spares: $(POWER_TOP_BUILD)/final.done
+	python3 flow/spare_table.py --def $(POWER_CHAN_BUILD)/final/tdec_chan.def --level tdec_chan --out doc/grade_spares_chan.rst
+	python3 flow/spare_table.py --def $(POWER_TOP_BUILD)/final/tdec_top.def --level tdec_top --out doc/grade_spares_top.rst
+
+# Routed pictures of both levels with the clock gates marked
+POWER_PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+power-picture: $(POWER_TOP_BUILD)/final.done
+	$(POWER_PICTURE_PYTHON) flow/power/picture.py $(POWER_CHAN_BUILD)/final/tdec_chan.def runs/power_chan_layout.png \
+	  "tdec_chan, release 2.2" $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuffix .lef,$(CHAN_MACROS)))
+	$(POWER_PICTURE_PYTHON) flow/power/picture.py $(POWER_TOP_BUILD)/final/tdec_top.def runs/power_top_layout.png \
+	  "tdec_top, release 2.2" $(POWER_CHAN_BUILD)/views/tdec_chan.lef $(FLOW_HOME)/platforms/asap7/lef/$(TOP_MACROS).lef
+
+# Power record of 2.2 by group, unit and SRAM, from its sign-off runs
+power-table:
+	python3 flow/power/power_table.py --release 2.2 --source "the sign-off runs of the build" \
+	  --level chan $(SIGNOFF_OUT)/tdec_chan_lp $(SIGNOFF_OUT)/tdec_chan_lp/layout/final.v signoff/tdec_chan_lp.limits.toml \
+	  --level top $(SIGNOFF_OUT)/tdec_top_lp $(SIGNOFF_OUT)/tdec_top_lp/layout/final.v signoff/tdec_top_lp.limits.toml \
+	  --rst runs/power_2_2.rst --json runs/power_2_2.json
