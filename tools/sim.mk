@@ -65,3 +65,13 @@ sim-bench-metal-2.0: metal-src
 	  tools/run_bench.sh --misses metal/fault_runs.chan.txt $(METAL_BUILD)/tdec_chan_rtl20.json $(SIM_BUILD)/metal20_chan || status=1; \
 	  tools/run_bench.sh --misses metal/fault_runs.top.txt $(METAL_BUILD)/tdec_top_rtl20.json $(SIM_BUILD)/metal20_top || status=1; \
 	  exit $$status
+
+# Release 2.2: both benches with the 2.2 test patch on the 2.2 RTL
+.PHONY: sim-bench-power
+
+sim-bench-power: power-src
+	@echo "== release 2.2 testbenches on the 2.2 RTL"
+	@status=0; \
+	  tools/run_bench.sh $(POWER_BUILD)/tdec_chan.json $(SIM_BUILD)/power_chan || status=1; \
+	  tools/run_bench.sh $(POWER_BUILD)/tdec_top.json $(SIM_BUILD)/power_top || status=1; \
+	  exit $$status

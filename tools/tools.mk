@@ -30,6 +30,10 @@ layout = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # $(call layout_script,script,threads)
 layout_script = $(LAYOUT_TOOL) -exit -no_init -threads $(2) $(1)
 
-# Equivalence of a placed netlist with the RTL, scan held off
-# $(call equivalence,top,sources,netlist,macros,clocks,stages,work folder,threads)
-equivalence = $(TOOLS_DIR)/equivalence.sh $(1) "$(2)" $(3) "$(4)" "$(5)" $(6) $(7) $(8)
+# Equivalence of a netlist with the RTL, scan held off
+# $(call equivalence,top,sources,netlist,macros,clocks,stages,work folder,threads[,options])
+# Options: gates=enables takes each clock gate of the netlist as the enable of its flops, for an
+# RTL without the gate, box=MODULE compares MODULE at its pins alone, x=strict makes the netlist
+# agree whatever an x of the RTL holds, and reference=netlist takes the sources as one gate
+# netlist to prove against.
+equivalence = $(TOOLS_DIR)/equivalence.sh $(1) "$(2)" $(3) "$(4)" "$(5)" $(6) $(7) $(8) "$(9)"
