@@ -25,7 +25,7 @@ SIGNOFF_OUT := build/signoff
 CI_CHECKS   := lock,design,bench,coverage,mutants
 
 .PHONY: test model-test cases-check bench-chan bench-top bench-top-misses bench-eco bench-eco-1.1 bench-grade bench-metal \
-  bench-metal-2.0 ci ci-function-chan ci-function-top early-chan early-top
+  bench-metal-2.0 bench-power ci ci-function-chan ci-function-top early-chan early-top
 
 # Reference model
 model-test:
@@ -55,6 +55,7 @@ bench-eco-1.1: sim-bench-eco-1.1
 bench-grade: sim-bench-grade
 bench-metal: sim-bench-metal
 bench-metal-2.0: sim-bench-metal-2.0
+bench-power: sim-bench-power
 
 test: model-test cases-check bench-chan bench-top
 
@@ -120,12 +121,13 @@ ci:
 	  $(MAKE) -k -j 6 --output-sync=target $(EARLIER_CHECKS) || status=1; \
 	  exit $$status
 
-# Release 2.2: both levels of the power-recovered grade to GDS, their clocks measured, the sign-off
-# command on both, the project's views and checks of the 2.2 hierarchy with the clock gate check, and
+# Release 2.2: both levels of the power-recovered grade to GDS, their proof against the 2.1 RTL, their
+# clocks measured, the sign-off command on both, the project's views and checks of the 2.2 hierarchy with the clock gate check, and
 # the power record. Only this target writes committed files (spare tables, pictures, power record).
 .PHONY: signoff signoff-2.1 signoff-2.0 signoff-1.2
 signoff:
 	$(MAKE) --no-print-directory power-top
+	$(MAKE) --no-print-directory power-equiv
 	$(MAKE) --no-print-directory power-clock power-spares power-picture
 	$(MAKE) --no-print-directory power-signoff
 	$(MAKE) --no-print-directory power-views

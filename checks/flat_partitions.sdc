@@ -32,5 +32,11 @@ foreach channel $channels {
     # Both sides run on scan_clk then, and the synchronizers are on no chain.
     set_max_delay 1000 -ignore_clock_latency -to [concat $to_core $to_lane]
     set_false_path -hold -to [concat $to_core $to_lane]
+
+    # Bound the FIFO words into the read register, whose D pin shift does not select
+    set fifo_words [get_cells $fifo.mem?*]
+    set read_words [get_cells $fifo.rd_data?*]
+    set_max_delay 1000 -ignore_clock_latency -from $fifo_words -to $read_words
+    set_false_path -hold -from $fifo_words -to $read_words
   }
 }

@@ -62,6 +62,74 @@ power-top-place: $(POWER_BUILD)/src.done
 power-top: power-chan
 	$(MAKE) --no-print-directory $(POWER_TOP_WORDS) top-final
 
+# Equivalence of both 2.2 netlists with the 2.1 RTL, each added clock gate taken as the enable of
+# its flops
+POWER_EQUIV        := $(POWER_BUILD)/equiv
+POWER_EQUIV_TOOLS  := $(TOOLS_DIR)/equivalence.sh $(TOOLS_DIR)/equivalence_job.yaml.in
+POWER_CHAN_SYNTH   := $(POWER_CHAN_BUILD)/synth/tdec_chan.v
+POWER_CHAN_STAGES  := $(POWER_CHAN_BUILD)/synth/stages
+POWER_CHAN_PLACED  := $(POWER_CHAN_BUILD)/placed/tdec_chan.v
+POWER_CHAN_CLOCKS  := core_clk rx_clk scan_clk
+POWER_TOP_NETLIST  := $(POWER_TOP_BUILD)/synth/tdec_top.v
+POWER_TOP_STAGES   := $(POWER_TOP_BUILD)/synth/stages
+POWER_TOP_CLOCKS   := core_clk cfg_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 scan_clk
+
+# The top's netlist must agree with its RTL whatever the RTL's x's (defaults of selectors) hold.
+# The top's flow has no proof of its own, so its synthesized netlist is proved here, with the
+# partitions as black boxes.
+POWER_CHAN_EQUIV_OPTIONS := gates=enables
+POWER_TOP_EQUIV_OPTIONS  := gates=enables box=tdec_chan x=strict
+
+# VERSION reads the layout revision, the one change of function in 2.2, so the top's reference is
+# the 2.1 RTL with the revision of 2.2
+POWER_EQUIV_REGS := $(POWER_EQUIV)/rtl/tdec_regs.sv
+power_equiv_top_sources = $(filter-out %/tdec_regs.sv,$(metal_top_sources)) $(POWER_EQUIV_REGS)
+
+.PHONY: power-equiv
+
+power-equiv: $(POWER_EQUIV)/chan_synth.done $(POWER_EQUIV)/chan_placed.done $(POWER_EQUIV)/top.done
+
+# The partition is proved in two steps, the synthesized netlist against the RTL and the placed
+# netlist against the synthesized one. A single proof of the placed netlist against the 2.1 RTL
+# found no relation between the registers in 13 minutes, while each step takes under a minute.
+$(POWER_EQUIV)/chan_synth.key: eco-stamps $(METAL_BUILD)/src.done $(POWER_CHAN_BUILD)/place.done
+	$(call chan_stamp,$(TOOL_VERSIONS) $(POWER_CHAN_CLOCKS) $(POWER_CHAN_EQUIV_OPTIONS),$(metal_chan_sources) $(POWER_CHAN_SYNTH) \
+	  $(wildcard $(POWER_CHAN_STAGES)/*) $(POWER_EQUIV_TOOLS))
+
+$(POWER_EQUIV)/chan_synth.done: $(POWER_EQUIV)/chan_synth.key
+	@echo "== tdec_chan synthesized netlist of release 2.2 against the 2.1 RTL"
+	$(call equivalence,tdec_chan,$(metal_chan_sources),$(POWER_CHAN_SYNTH),$(CHAN_MACROS),$(POWER_CHAN_CLOCKS),$(POWER_CHAN_STAGES),$(@D)/chan_synth,$(POWER_THREADS),$(POWER_CHAN_EQUIV_OPTIONS))
+	@touch $@
+
+$(POWER_EQUIV)/chan_placed.key: eco-stamps $(POWER_CHAN_BUILD)/place.done
+	$(call chan_stamp,$(TOOL_VERSIONS) $(POWER_CHAN_CLOCKS),$(POWER_CHAN_SYNTH) $(POWER_CHAN_PLACED) \
+	  $(wildcard $(POWER_CHAN_STAGES)/*) $(POWER_EQUIV_TOOLS))
+
+$(POWER_EQUIV)/chan_placed.done: $(POWER_EQUIV)/chan_placed.key
+	@echo "== tdec_chan placed netlist of release 2.2 against its synthesized netlist"
+	$(call equivalence,tdec_chan,$(POWER_CHAN_SYNTH),$(POWER_CHAN_PLACED),$(CHAN_MACROS),$(POWER_CHAN_CLOCKS),$(POWER_CHAN_STAGES),$(@D)/chan_placed,$(POWER_THREADS),reference=netlist)
+	@touch $@
+
+# Copy the 2.1 register file with the revision line of 2.2, which must be found once in each
+$(POWER_EQUIV_REGS): $(METAL_BUILD)/src.done $(POWER_BUILD)/src.done
+	@echo "== 2.1 register file with the layout revision of 2.2"
+	@mkdir -p $(@D)
+	@awk 'FNR == NR { if (/LAYOUT_REVISION +=/) { revision = $$0; found++ } next } \
+	  /LAYOUT_REVISION +=/ { $$0 = revision; changed++ } { print } END { exit !(found == 1 && changed == 1) }' \
+	  $(POWER_SRC)/rtl/top/tdec_regs.sv $(METAL_SRC)/rtl/top/tdec_regs.sv > $@.new \
+	  || { echo "no single layout revision to carry into the reference"; exit 1; }
+	@diff $(METAL_SRC)/rtl/top/tdec_regs.sv $@.new | grep '^[<>]' || true
+	@mv $@.new $@
+
+$(POWER_EQUIV)/top.key: eco-stamps $(POWER_EQUIV_REGS) $(POWER_TOP_BUILD)/floorplan.done
+	$(call chan_stamp,$(TOOL_VERSIONS) $(POWER_TOP_CLOCKS) $(POWER_TOP_EQUIV_OPTIONS),$(power_equiv_top_sources) $(POWER_TOP_NETLIST) \
+	  $(wildcard $(POWER_TOP_STAGES)/*) $(POWER_EQUIV_TOOLS))
+
+$(POWER_EQUIV)/top.done: $(POWER_EQUIV)/top.key
+	@echo "== tdec_top synthesized netlist of release 2.2 against the 2.1 RTL"
+	$(call equivalence,tdec_top,$(power_equiv_top_sources),$(POWER_TOP_NETLIST),$(TOP_MACROS),$(POWER_TOP_CLOCKS),$(POWER_TOP_STAGES),$(@D)/top,$(POWER_THREADS),$(POWER_TOP_EQUIV_OPTIONS))
+	@touch $@
+
 # Hand-off views and the project's checks of the 2.2 hierarchy, with the recovery's setup floor
 POWER_SETUP_FLOOR_PS := 25
 POWER_VIEW_WORDS = $(POWER_CHAN_WORDS) $(POWER_TOP_WORDS) VIEWS=$(POWER_BUILD)/views CHAN_VIEWS=$(POWER_CHAN_BUILD)/views \

@@ -165,3 +165,20 @@ if {[llength $spread]} {
 }
 
 source [file join [file dirname [info script]] clock_balance.tcl]
+
+# Pad the end of chain 1 at its port
+# In shift the chain's cfg_clk registers see scan_clk about 65 ps ahead of the mean register arrival
+# that the port's budget counts from, and flat timing read its hold 8.8 ps short at FF. The path has
+# the whole cfg_clk period for setup.
+set chain_end [[$block findBTerm {scan_out[1]}] getNet]
+set pads {}
+foreach count {1 2} {
+  lappend pads [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [sta::db_to_sta_net $chain_end] \
+    -buffer_name scan_out1_hold -net_name scan_out1_hold_net]
+}
+foreach pad $pads {
+  set_dont_touch $pad
+}
+detailed_placement
+utl::info FLW 967 "Padded scan_out\[1\] with two buffers."
+
