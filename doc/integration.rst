@@ -605,6 +605,13 @@ tables of this section. Two functions change: a loss of sync after a frame's
 last symbol sends no abort quad, and VERSION bits 7:4 read the layout revision
 (1), so software can tell 2.1 from 2.0.
 
+Release 2.2 has the function of release 2.1 at lower power. It is laid out
+anew, with the outline, pins, pin order and supply pins of release 2.0, so your
+floorplan takes it in place of either. Register banks that hold their value
+are clock gated at both levels, and VERSION bits 7:4 read 2. The timing views
+and arrival tables of a 2.2 layout come from its own run, and its power is
+given in the README.
+
 .. list-table:: What differs at 1.0 GHz
    :header-rows: 1
 

@@ -407,7 +407,7 @@ afterwards as 1.
      - VERSION
      - RO
      - bits 31:16 = 1, bits 7:4 = layout revision (0 up to release 2.0, 1
-       in release 2.1), bits 3:0 = ENGINES
+       in release 2.1, 2 in release 2.2), bits 3:0 = ENGINES
    * - 0x008
      - AXI_ERR_COUNT
      - RW

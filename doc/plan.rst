@@ -565,9 +565,11 @@ has 24 clusters (384 cells of 39,709) and the top 28 (448 cells of 44,116).
 The place of a cluster below is the lower left corner of its cells, from the
 die's lower left corner.
 
-Release 2.1 uses some of these spares (see *Release 2.1: metal-only
-revision*). The last column of each table names them, as the final layouts of
-2.1 connect them.
+Release 2.1 used some of these spares (see *Release 2.1: metal-only
+revision*). Release 2.2 is laid out anew with the 2.1 function in its RTL, so
+its spares are all free again, and the tables below come from the final
+layouts of 2.2. ``make signoff-2.1`` writes the 2.1 tables, with the spares
+that 2.1 connects, under ``build/earlier/2.1``.
 
 .. rubric:: Spare clusters of ``tdec_chan``
 
@@ -615,4 +617,79 @@ The RTL of release 2.1 is the grade's patched copy with the patch in
 ``metal/``. Its synthesis is the reference netlist for equivalence and is not
 laid out. A spare flop is used only where a change needs state, and 2.1 uses
 none, so the scan chains are those of release 2.0.
+
+Release 2.2: power recovery
+---------------------------
+
+Release 2.2 is the function of release 2.1 at lower power, in the outline, pins
+and pin order of release 2.0. Both levels are laid out anew from the 2.2
+netlists on the 2.0 floorplan: macro places and orientations, power grid and
+spare cluster grid. Register banks that hold their value in most cycles get a
+clock gate from the project's wrapper (``tdec_clk_gate``), whose test enable is
+``scan_en``, so that every gate passes the clock in shift. Each gate's enable
+holds every condition under which its registers load, the synchronous reset
+included, and the gated registers keep their names. The SRAM clocks are not
+gated.
+
+.. list-table:: Clock gates of release 2.2
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Gates
+     - Registers behind them
+     - Enable
+   * - ``tdec_chan``
+     - ``u_regs``
+     - 11
+     - 576 (stream configuration, per-stream counts, lane errors, read data)
+     - a write to the group, a count, or the reset
+   * - ``tdec_chan``
+     - ``u_dequant``
+     - 5
+     - 556 (input slots and the three pipeline stages)
+     - a load of the slot or stage
+   * - ``tdec_chan``
+     - ``u_demux``
+     - 17
+     - 252 (header, per-stream marks and write pointers)
+     - a header byte, a commit or release, or the reset
+   * - ``tdec_chan``
+     - ``u_lane_fifo``
+     - 16
+     - 144 (one FIFO entry each, on ``rx_clk``)
+     - a push to the entry
+   * - ``tdec_top``
+     - ``u_regs``
+     - 6
+     - 2,381 (request, read data, base, pitch, configuration, frame counts)
+     - a write of the field, a frame done, or the reset
+   * - ``tdec_top``
+     - ``g_chan[c].u_assembler``
+     - 2 each
+     - 956 each (block state and the output word)
+     - a block taken, or a word loaded
+   * - ``tdec_top``
+     - ``g_chan[c].u_csr_slice``
+     - 1 each
+     - 71 each
+     - a start or a control-bus request
+
+In the partition the tree builder hangs each gate on the main tree, as it does
+the engines' gates. At the top the trunk and the register tap of 2.0 stay, and
+the gates need trees of their own. The layout clones each gate over parts of at
+most 128 registers, so that the tree behind a gate stays one or two leaf levels
+deep, and places each clone at the centre of its part (18 gates of the RTL
+become 62). The gates hang on a branch of their own that leaves the trunk at a
+fork ahead of the register tap, and each gate is padded until its registers
+meet the free ones. The fork carries the tap's name, so the routed clock ECO
+pads in front of both branches and moves them together. The crossbar's bank
+input registers, the latest ``core_clk`` sinks, and the AXI master, which holds
+the top's thinnest hold path, are not gated.
+
+VERSION bits 7:4 read 2 in release 2.2 (VERSION 0x0001_0022). The benches of
+2.1 pass on the 2.2 RTL and netlists with only that value changed. The benches
+see ports only, so ``make power-gates`` also reads each gate's output toggles
+from the sign-off workload's activity, and fails on a gate that pulses in more
+cycles than its enable is high or in fewer than its busiest register changes.
 
