@@ -122,8 +122,10 @@ ci:
 	  exit $$status
 
 # Release 2.2: the 2.0 layouts, whose ports, pins and outline its sign-off compares, then both levels
-# of the power-recovered grade to GDS, their proof against the 2.1 RTL, their clocks measured, the sign-off command on both, the project's views and checks of the 2.2 hierarchy with the clock gate check, and
-# the power record. Only this target writes committed files (spare tables, pictures, power record).
+# of the power-recovered grade to GDS, their proof against the 2.1 RTL, their clocks measured, the
+# sign-off command on both, the project's views and checks of the 2.2 hierarchy with the clock gate
+# check, and the power record. Only this target writes committed files (spare tables, pictures, power
+# record).
 .PHONY: signoff signoff-2.1 signoff-2.0 signoff-1.2
 signoff:
 	$(MAKE) --no-print-directory grade-top
