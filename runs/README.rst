@@ -459,8 +459,68 @@ dash means the stage did not produce the figure.
      - \-
      - 0
      - 6,899
+   * - power-base-chan
+     - \-
+     - tdec_chan_lp
+     - 2.1 function laid out by the 2.2 flow, power only: logic 6.78 mW
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - power-base-top
+     - \-
+     - tdec_top_lp
+     - 2.1 function laid out by the 2.2 flow, power only: logic 14.29 mW
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - power-dev-chan
+     - \-
+     - tdec_chan_lp
+     - gated partition, whole sign-off: every check passed but record, logic 5.07 mW
+     - +0.051
+     - 0
+     - +0.015
+     - \-
+     - 0
+     - 5,973
+   * - power-top-route1
+     - \-
+     - tdec_top_lp
+     - gated top before the fork, timing only: hold failed at 1,138 ends, setup at 194
+     - -0.033
+     - -2.087
+     - -0.078
+     - \-
+     - \-
+     - \-
+   * - power-top-route2
+     - \-
+     - tdec_top_lp
+     - gated top with the fork, timing only: slack, electrical and clocks passed
+     - +0.080
+     - 0
+     - +0.007
+     - \-
+     - \-
+     - \-
+   * - power-dev-top
+     - \-
+     - tdec_top_lp
+     - gated top, whole sign-off: every check passed but levels and record (the partition's run had no record), logic 6.49 mW
+     - +0.080
+     - 0
+     - +0.007
+     - \-
+     - 0
+     - 7,148
 
-The trial is recorded in `trial.rst <trial.rst>`_. The top's routed runs are recorded in
+The 2.2 runs are recorded in `power_recovery.rst <power_recovery.rst>`_. The trial is recorded in `trial.rst <trial.rst>`_. The top's routed runs are recorded in
 `top_first_route.rst <top_first_route.rst>`_, `top_clock_eco.rst <top_clock_eco.rst>`_ and
 `top_signoff.rst <top_signoff.rst>`_. The channel's routed runs are
 recorded in `chan_signoff_1.rst <chan_signoff_1.rst>`_, `chan_signoff_2.rst

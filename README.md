@@ -7,7 +7,8 @@ coefficients of each 8 x 8 block and writes a 480 x 270 UYVY tile per stream to
 the frame store over AXI4. It is built in ASAP7 as four hardened channel
 partitions (`tdec_chan`) under an L-shaped top (`tdec_top`), in two speed
 grades with the same outline and pins: 850 MHz (release 1.2) and 1.0 GHz
-(release 2.0). Release 2.1 is a metal-only revision of the 1.0 GHz grade.
+(release 2.0). Release 2.1 is a metal-only revision of the 1.0 GHz grade, and
+release 2.2 its power recovery.
 
 ![tdec_top of the 1.0 GHz grade, routed](runs/grade_top_layout.png)
 
@@ -20,7 +21,14 @@ and [runs/metal_top_layout.png](runs/metal_top_layout.png), and the 850 MHz
 layouts are [runs/top_layout.png](runs/top_layout.png) and
 [runs/chan_layout.png](runs/chan_layout.png).
 
-**Status: releases 2.1, 2.0 and 1.2 signed off.** Release 2.1: one
+**Status: releases 2.1, 2.0 and 1.2 signed off; release 2.2 passes in the
+development build, and its clean release run is open.** The development build
+of commit 7f9388f passed every check of the sign-off command on
+`tdec_chan_lp` and `tdec_top_lp` but the record, and every check of
+`make power-checks`, with logic power of 5.07 mW per partition and 6.49 mW at
+the top against goals of 6.2 and 11.0 mW. Its routed layouts, with the clock
+gates marked, are [runs/power_chan_layout.png](runs/power_chan_layout.png) and
+[runs/power_top_layout.png](runs/power_top_layout.png). Release 2.1: one
 `make signoff` from a clean checkout of commit 08a8e61 built the 1.0 GHz grade's
 layouts, ran the metal-only ECO on both levels, and ended in SIGNOFF PASS for
 `tdec_chan_metal` and `tdec_top_metal`, and every check of `make metal-checks`
@@ -31,10 +39,97 @@ passed on the 2.1 hierarchy. `signoff run --release` then passed on both
 grade, is commit 18ef323 ([runs/release_1_2.rst](runs/release_1_2.rst)).
 `make signoff-2.0` and `make signoff-1.2` still build and sign them off: both
 passed again with the 2.1 scripts, on layouts equal to the released ones.
+`make signoff-2.1`, `make signoff-2.0` and `make signoff-1.2` have not been run
+again with the 2.2 scripts.
 Release 1.1 was commit 6d09510 and release 1.0 commit ab72ed0. The RTL in
 `rtl/` is frozen at commit 7f375c4 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst));
 release 1.2 changes it by the patch in `eco/`, the 1.0 GHz grade by that patch
-and the one in `grade/`, and release 2.1 by those and the one in `metal/`.
+and the one in `grade/`, release 2.1 by those and the one in `metal/`, and
+release 2.2 by those and the one in `power/`.
+
+## Release 2.2: power recovery of the 1.0 GHz grade
+
+Release 2.2 is the function of release 2.1 at lower power, in the outline,
+pins and pin order of release 2.0. Register banks that hold their value in
+most cycles are clock gated, and both levels are laid out anew on the 2.0
+floorplan. The specification's *Release 2.2: power recovery* section lists the
+gates, and [runs/power_recovery.rst](runs/power_recovery.rst) records each
+change with the power that it moved, from the measured split of 2.1
+([runs/power_2_1.rst](runs/power_2_1.rst)).
+
+- Partition: 49 gates on 1,528 flops of the register block, dequantizer, demux
+  and lane FIFO. Flops behind a gate: 4,600 -> 6,128 of 7,576.
+- Top: 18 gates on 6,489 flops of the register file, the channel slices'
+  assemblers and CSR slices. The layout clones them over parts of at most 128
+  registers (62 gates), feeds them from a branch of their own ahead of the
+  register tap, and pads each to the free registers. The crossbar's bank
+  input registers and the AXI master are not gated.
+- Every gate comes from the clock gate wrapper, with its test enable on
+  `scan_en`, so every chain shifts its length. Its enable holds every load
+  condition and the reset. The SRAM clocks are not gated.
+- VERSION bits 7:4 read 2 (VERSION 0x0001_0022). The 2.1 benches pass on the
+  2.2 RTL and netlists with only that value changed (`make bench-power`).
+- Equivalence (`make power-equiv`): the partition's synthesized netlist is
+  proved against the 2.1 RTL with each gate taken as the enable of its flops,
+  and its placed netlist against the synthesized one; the top's netlist is
+  proved against the 2.1 RTL with the 2.2 layout revision. A direct proof of
+  the placed partition against the 2.1 RTL gave no answer in 13 minutes.
+- `make power-gates` reads each gate's pulses from the sign-off workload's
+  activity and fails on a gate that pulses in more cycles than its enable is
+  high or in fewer than its busiest register changes. 261 and 62 gates pass.
+
+Figures of 2.2 come from the development build of commit 7f9388f, those of
+2.1 from the release run of commit 08a8e61. Power is the sign-off command's
+estimate at SS on the workloads' activity, with the SRAMs' stated figures and
+their models' clock-pin energy, so it is an estimate. Logic power is a level's
+power without its SRAMs and partitions.
+
+| Figure | 2.1 (08a8e61) | 2.2 (7f9388f, development) |
+|---|---|---|
+| Partition logic power (goal at most 6.2 mW) | 6.86 mW | 5.07 mW |
+| Top logic power (goal at most 11.0 mW) | 14.41 mW | 6.49 mW |
+| Flops, partition / top | 3.33 / 9.39 mW | 1.87 / 3.37 mW |
+| Clock trees and gates, partition / top | 2.84 / 4.74 mW | 2.50 / 2.81 mW |
+| Leakage, partition / top (in the rows) | 1.42 / 0.79 mW | 1.49 / 0.92 mW |
+| SRAMs, stated, partition / top | 40.2 / 14.0 mW | 40.2 / 14.0 mW |
+| SRAM model energy, partition / top | 17.5 / 11.3 mW | 17.6 / 11.3 mW |
+| Block power at the workload | 298.1 mW | 283.1 mW |
+| Clock gates, partition / top | 212 / 0 | 261 / 62 (18 in the RTL) |
+| Flops behind a gate, partition / top | 4,600 / 0 | 6,128 / 6,489 |
+| Partition setup / hold, sign-off | +49.3 / +14.1 ps | +51.2 / +14.5 ps |
+| Top setup / hold, sign-off | +94.3 / +1.6 ps | +80.4 / +7.3 ps |
+| Flat func setup at SS / hold at FF | +39.1 / +3.8 ps | +43.5 / +7.1 ps |
+| Flat shift hold at SS / FF | +24.1 / +0.3 ps | +29.1 / +3.8 ps |
+| core_clk insertion / skew at SS | 534.8 / 94.2 ps | 532.0 / 98.9 ps |
+| Cells placed, partition / top | 39,709 / 44,116 | 38,841 / 46,120 |
+| Cell area, partition / top | 6,026.9 / 6,899.0 um2 | 5,973.3 / 7,147.9 um2 |
+| SLVT, partition / top | 4.8 / 4.1% | 5.0 / 5.1% |
+| Drop, partition / top / both | 0.52 / 1.17 / 1.69% | 0.53 / 1.14 / 1.67% |
+| Die area, partition / top | 26,340 / 195,473 um2 | 26,340 / 195,473 um2 |
+| Mutants caught, partition / top | 28 and 17 / 28 and 18 | 28 and 14 / 27 and 18 |
+| Coverage, lines / branches | 100 / 100%, 100 / 99.7% | 100 / 99.8%, 100 / 99.5% |
+
+Open for release 2.2, with their reasons:
+
+- Release 2.2 is not yet signed off from a clean run. Both configurations
+  pass every check of the development build but `record` (and `levels` at the
+  top, which reads the partition's run), which only a `--record` run writes.
+- core_clk skew across the hierarchy is 98.9 ps against its limit of 100 ps.
+  Its extremes are two ungated registers of the top, and the gated banks sit
+  within -4.4 to +9.0 ps of the free registers after the tree.
+- The gate branch leaves the trunk ahead of the register tap, so paths
+  between gated and free registers carry more derate pessimism: the repair
+  after the tree added about 1,700 hold buffers at the top.
+- The mutant draw of the sign-off command differs on the 2.2 RTL. Six control
+  mutants of the partition survive (14 of 20, the bar is 14), all in the
+  engines and the lane FIFO, which 2.2 does not change; the 2.2 test patch may
+  change only the VERSION value, so they stay listed without a new test.
+- The gate check compares counts over the whole run, not cycle by cycle, and
+  takes the enable's duty as its enabled cycles; a gate that pulses in the
+  wrong cycles with the same count, or whose enable is stuck high, passes it.
+- Judged on routed layouts with the sign-off command's power check, not with
+  the flow's own power report at placement. The clock trees were not resized
+  and no cell went to a higher threshold, since both goals were met.
 
 ## Release 2.1: metal-only revision of the 1.0 GHz grade
 
@@ -343,8 +438,12 @@ team's synthesis, layout, simulation and equivalence tools named in
 | Command | What it does |
 |---|---|
 | `make test` | model self-tests, generated cases against their generator, both testbenches in the simulator |
-| `make ci` | what CI runs: the above checks and the 2.1 model's, the sign-off command's function checks on both levels of release 2.1 (with coverage and mutants), the grade partition's flow through placement with its floorplan check, equivalence proof and early check, the early check of the 2.1 top on its resynthesized netlist, and lock and design of every earlier configuration |
-| `make signoff` | release 2.1: both levels of the 1.0 GHz grade from the sources to GDS without their sign-off, the metal-only ECO on each with its clock measurement, spare tables, pictures and spare paths, the sign-off command on `tdec_chan_metal` and `tdec_top_metal` (recording their figures in runs/signoff.csv), then the views and checks of the 2.1 hierarchy |
+| `make ci` | what CI runs: the above checks and the 2.1 model's, the sign-off command's function checks on both levels of release 2.2 (with coverage and mutants), the 2.2 partition's flow through placement with its floorplan check, equivalence proof and early check, the early check of the 2.2 top on its synthesized netlist, and lock and design of every earlier configuration |
+| `make signoff` | release 2.2: the 2.0 layouts (the reference of its frozen pins and outline), both 2.2 levels from the sources to GDS, their proof against the 2.1 RTL, clock measurement, spare tables and pictures, the sign-off command on `tdec_chan_lp` and `tdec_top_lp` (recording their figures in runs/signoff.csv), the views and checks of the 2.2 hierarchy with the clock gate check, and the power record runs/power_2_2.rst |
+| `make signoff-2.1` | release 2.1 as released: the grade's layouts, the metal-only ECO, the sign-off command on `tdec_chan_metal` and `tdec_top_metal`, views and checks; its pictures and spare tables go to build/earlier/2.1 |
+| `make power-chan power-top`, `make power-signoff` | the 2.2 layouts, and the sign-off command on them |
+| `make power-views`, `make power-checks`, `make power-gates` | the 2.2 hand-off views into build/power/views, the project's checks of its hierarchy with the +25 ps setup floor, and the clock gate check alone |
+| `make power-equiv`, `make bench-power`, `make power-table` | the 2.2 netlists against the 2.1 RTL, the 2.2 benches in the simulator, and the power record from the sign-off runs |
 | `make signoff-2.0` | release 2.0 as released: the release 1.2 layouts, the grade's layouts, the sign-off command on `tdec_chan_1g` and `tdec_top_1g`, the grade's views and checks; its pictures and spare tables go to build/earlier/2.0 |
 | `make signoff-1.2` | release 1.2 as released: the 1.1 flows, the ECO, the sign-off command on both ECO configurations, views and checks of the patched hierarchy; its pictures go to build/earlier/1.2 |
 | `make metal-chan metal-top`, `make metal-signoff` | the 2.1 ECO on each level, and the sign-off command on it |
