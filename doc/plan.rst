@@ -561,7 +561,8 @@ cluster holds 2 ``INVx2``, a ``BUFx4f``, 2 ``NAND2x1``, 2 ``NOR2x1``, an
 ``AO22x1`` and 2 ``DFFHQNx1``, all LVT, and a ``TIELOx1`` that ties every input
 low. The flops' clock pins are on the level's main ``core_clk`` net, so that the
 clock tree reaches them. The gates and ties are ``dont_touch``. The partition
-has 24 clusters (384 cells of 39,709) and the top 28 (448 cells of 44,116).
+has 24 clusters (384 cells of 39,709 in release 2.0, of 38,841 in 2.2) and the
+top 28 (448 cells of 44,116 in 2.0, of 46,127 in 2.2).
 The place of a cluster below is the lower left corner of its cells, from the
 die's lower left corner.
 

@@ -519,6 +519,36 @@ dash means the stage did not produce the figure.
      - \-
      - 0
      - 7,148
+   * - release-2.2-chan
+     - a78c709
+     - tdec_chan_lp
+     - clean make signoff, whole sign-off: SIGNOFF PASS, logic 5.07 mW
+     - +0.051
+     - 0
+     - +0.015
+     - \-
+     - 0
+     - 5,973
+   * - release-2.2-top
+     - a78c709
+     - tdec_top_lp
+     - clean make signoff, whole sign-off: SIGNOFF PASS, logic 6.51 mW
+     - +0.066
+     - 0
+     - +0.007
+     - \-
+     - 0
+     - 7,154
+   * - release-2.2-chan-bars
+     - a78c709
+     - tdec_chan_lp
+     - signoff --release on the clean run: SIGNOFF PASS
+     - +0.051
+     - 0
+     - +0.015
+     - \-
+     - 0
+     - 5,973
 
 The 2.2 runs are recorded in `power_recovery.rst <power_recovery.rst>`_. The trial is recorded in `trial.rst <trial.rst>`_. The top's routed runs are recorded in
 `top_first_route.rst <top_first_route.rst>`_, `top_clock_eco.rst <top_clock_eco.rst>`_ and

@@ -38,6 +38,10 @@ partitions, the figure of the locked goal.
      - 5.07
      - 6.49
      - power-dev-top
+   * - Release run of a78c709, with the scan_out[1] pads
+     - 5.07
+     - 6.51
+     - release-2.2-chan, release-2.2-top
    * - Goal
      - at most 6.2
      - at most 11.0
@@ -110,7 +114,8 @@ registers' midrange to its aim. Sign-off then failed hold at 1,138 endpoints (-7
 ``axi_wready`` into ``u_axi.w_sent``) and setup by 33 ps (power-top-route1). A fork buffer ahead
 of both branches now carries the tap's name, so the ECO moves both together; the routed top
 registers span 464.6 to 497.8 ps (475.3 to 500.3 ps in 2.1), and sign-off passes timing at +80.4
-ps setup and +7.3 ps hold (power-top-route2).
+ps setup and +7.3 ps hold (power-top-route2). With the pads of the next section the release run
+reads +65.6 ps, from the inverse transform's output tag into a gated assembler bank.
 
 The branch leaves the trunk earlier than the free registers' tree does, so paths between gated and
 free registers share less clock path and carry more derate pessimism. The repair after the tree

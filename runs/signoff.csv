@@ -44,6 +44,22 @@ tdec_chan_eco,setup_slack_ns,0.09544
 tdec_chan_eco,synth_cells,28860
 tdec_chan_eco,timed_endpoints,40775
 tdec_chan_eco,wire_length_um,381730
+tdec_chan_lp,bench_stream_switch_cycles,12
+tdec_chan_lp,bench_symbol_interval_cycles,2
+tdec_chan_lp,cell_area_um2,5973.29
+tdec_chan_lp,core_area_um2,25643.9
+tdec_chan_lp,die_area_um2,26340.3
+tdec_chan_lp,excepted_endpoints,18883
+tdec_chan_lp,exceptions,18
+tdec_chan_lp,hold_slack_ns,0.014517
+tdec_chan_lp,logic_power_mw,5.06864
+tdec_chan_lp,max_delays_ns,1
+tdec_chan_lp,period_ns,1
+tdec_chan_lp,power_mw,62.8277
+tdec_chan_lp,setup_slack_ns,0.051245
+tdec_chan_lp,synth_cells,28047
+tdec_chan_lp,timed_endpoints,40922
+tdec_chan_lp,wire_length_um,379926
 tdec_chan_metal,bench_stream_switch_cycles,12
 tdec_chan_metal,bench_symbol_interval_cycles,2
 tdec_chan_metal,cell_area_um2,6026.89
@@ -107,6 +123,23 @@ tdec_top_eco,setup_slack_ns,0.114987
 tdec_top_eco,synth_cells,35896
 tdec_top_eco,timed_endpoints,49380
 tdec_top_eco,wire_length_um,373633
+tdec_top_lp,bench_cycles,29074
+tdec_top_lp,bench_stream_switch_cycles,12
+tdec_top_lp,bench_symbol_interval_cycles,2
+tdec_top_lp,cell_area_um2,7153.72
+tdec_top_lp,core_area_um2,107207
+tdec_top_lp,die_area_um2,195473
+tdec_top_lp,excepted_endpoints,20286
+tdec_top_lp,exceptions,23
+tdec_top_lp,hold_slack_ns,0.007328
+tdec_top_lp,logic_power_mw,6.5092
+tdec_top_lp,max_delays_ns,1
+tdec_top_lp,period_ns,1
+tdec_top_lp,power_mw,283.099
+tdec_top_lp,setup_slack_ns,0.065602
+tdec_top_lp,synth_cells,37304
+tdec_top_lp,timed_endpoints,51166
+tdec_top_lp,wire_length_um,392758
 tdec_top_metal,bench_cycles,29074
 tdec_top_metal,bench_stream_switch_cycles,12
 tdec_top_metal,bench_symbol_interval_cycles,2
