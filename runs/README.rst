@@ -549,6 +549,16 @@ dash means the stage did not produce the figure.
      - \-
      - 0
      - 5,973
+   * - release-2.2-top-bars
+     - a78c709
+     - tdec_top_lp
+     - signoff --release on the clean run: SIGNOFF PASS
+     - +0.066
+     - 0
+     - +0.007
+     - \-
+     - 0
+     - 7,154
 
 The 2.2 runs are recorded in `power_recovery.rst <power_recovery.rst>`_. The trial is recorded in `trial.rst <trial.rst>`_. The top's routed runs are recorded in
 `top_first_route.rst <top_first_route.rst>`_, `top_clock_eco.rst <top_clock_eco.rst>`_ and

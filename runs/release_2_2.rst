@@ -10,7 +10,8 @@ RTL, measured the clocks across the hierarchy, wrote the spare tables and pictur
 sign-off command on ``tdec_chan_lp`` and ``tdec_top_lp``, and then the hand-off views, every check of
 ``make power-checks`` with the clock gate check, and the power record. Both configurations ended in
 SIGNOFF PASS and every check passed. The run took 78 minutes (4,653 s). ``signoff run --release``
-on the partition began once its run had ended, beside the top's run.
+on the partition began once its run had ended, beside the top's run, and on the top once the top's
+run had ended.
 
 Sign-off
 --------
@@ -53,7 +54,11 @@ area and the bench figures. The frozen items are ports, pins, pin order and outl
 
    SIGNOFF PASS tdec_chan_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-``signoff run --release`` on the partition passed with 30 checks, the record included.
+   SIGNOFF PASS tdec_top_lp: 31 passed; not applicable: antenna, rebuilt, faults
+
+``signoff run --release`` passed on the partition with 30 checks and on the top with 31, the
+record included. The top's ran beside the views and checks of the release run and took 50 minutes
+(3,009 s).
 
 Proof and own checks
 --------------------

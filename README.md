@@ -21,14 +21,13 @@ and [runs/metal_top_layout.png](runs/metal_top_layout.png), and the 850 MHz
 layouts are [runs/top_layout.png](runs/top_layout.png) and
 [runs/chan_layout.png](runs/chan_layout.png).
 
-**Status: releases 2.1, 2.0 and 1.2 signed off; release 2.2 passed its clean
-sign-off runs.** Release 2.2: one
+**Status: releases 2.2, 2.1, 2.0 and 1.2 signed off.** Release 2.2: one
 `make signoff` from a clean checkout of commit a78c709 ended in SIGNOFF PASS
 for `tdec_chan_lp` and `tdec_top_lp`, with every check of `make power-checks`
 and the clock gate check passing, and with logic power of 5.07 mW per
 partition and 6.51 mW at the top against goals of 6.2 and 11.0 mW.
-`signoff run --release` then passed on the partition; the top's had not ended
-when this was written ([runs/release_2_2.rst](runs/release_2_2.rst)). Its routed layouts, with the
+`signoff run --release` then passed on both
+([runs/release_2_2.rst](runs/release_2_2.rst)). Its routed layouts, with the
 clock gates marked, are [runs/power_chan_layout.png](runs/power_chan_layout.png)
 and [runs/power_top_layout.png](runs/power_top_layout.png). Release 2.1: one
 `make signoff` from a clean checkout of commit 08a8e61 built the 1.0 GHz grade's
