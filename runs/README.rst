@@ -559,6 +559,26 @@ dash means the stage did not produce the figure.
      - \-
      - 0
      - 7,154
+   * - signoff-2.1-again
+     - a7f7d46
+     - tdec_chan_metal
+     - make signoff-2.1 in the work tree with the 2.2 scripts: SIGNOFF PASS, checks pass
+     - +0.049
+     - 0
+     - +0.014
+     - \-
+     - 0
+     - 6,027
+   * - signoff-2.1-again-top
+     - a7f7d46
+     - tdec_top_metal
+     - make signoff-2.1 in the work tree with the 2.2 scripts: SIGNOFF PASS, checks pass
+     - +0.094
+     - 0
+     - +0.002
+     - \-
+     - 0
+     - 6,899
 
 The 2.2 runs are recorded in `power_recovery.rst <power_recovery.rst>`_. The trial is recorded in `trial.rst <trial.rst>`_. The top's routed runs are recorded in
 `top_first_route.rst <top_first_route.rst>`_, `top_clock_eco.rst <top_clock_eco.rst>`_ and

@@ -40,10 +40,13 @@ passed on the 2.1 hierarchy. `signoff run --release` then passed on both
 grade, is commit 18ef323 ([runs/release_1_2.rst](runs/release_1_2.rst)).
 `make signoff-2.0` and `make signoff-1.2` still build and sign them off: both
 passed again with the 2.1 scripts, on layouts equal to the released ones.
-`make signoff-2.1`, `make signoff-2.0` and `make signoff-1.2` have not been run
-again with the 2.2 scripts, which change the equivalence script (same job for
-their callers), the flat check's partition constraints in shift and the flat
-check's setup floor (0 ps for them).
+`make signoff-2.1` passed again in the work tree with the 2.2 scripts
+(tdec_chan_metal 29 and tdec_top_metal 30 passed, every check of
+`make metal-checks` passing, its pictures and spare tables equal to the
+committed 2.1 ones). `make signoff-2.0` and `make signoff-1.2` have not been
+run again with the 2.2 scripts, which change the equivalence script (same job
+for their callers), the flat check's partition constraints in shift and the
+flat check's setup floor (0 ps for them).
 Release 1.1 was commit 6d09510 and release 1.0 commit ab72ed0. The RTL in
 `rtl/` is frozen at commit 7f375c4 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst));
 release 1.2 changes it by the patch in `eco/`, the 1.0 GHz grade by that patch
