@@ -8,6 +8,15 @@ POWER_SRC     := $(POWER_BUILD)/src
 POWER_PATCHES := power/rtl.patch power/tests.patch
 POWER_THREADS := 8
 
+# Names of the release, its sign-off configurations and the committed files that its sign-off
+# writes. A later release on these flows sets them on make's command line.
+POWER_RELEASE  := 2.2
+POWER_CHAN     := tdec_chan_lp
+POWER_TOP      := tdec_top_lp
+POWER_SPARES   := doc
+POWER_PICTURES := runs/power
+POWER_TABLE    := runs/power
+
 power_chan_sources = $(sort $(wildcard $(POWER_SRC)/rtl/common/*.sv)) $(sort $(wildcard $(POWER_SRC)/rtl/chan/*.sv))
 power_top_sources  = $(power_chan_sources) $(sort $(wildcard $(POWER_SRC)/rtl/top/*.sv))
 
@@ -20,7 +29,7 @@ $(POWER_BUILD)/src.key: eco-stamps $(METAL_BUILD)/src.done
 	$(call chan_stamp,,$(METAL_BUILD)/src.key $(POWER_PATCHES) metal/design_metal.py grade/design_grade.py eco/design_copy.py)
 
 $(POWER_BUILD)/src.done: $(POWER_BUILD)/src.key
-	@echo "== release 2.2 sources"
+	@echo "== release $(POWER_RELEASE) sources"
 	rm -rf $(POWER_SRC) && mkdir -p $(POWER_BUILD) && cp -r $(METAL_SRC) $(POWER_SRC)
 	for patch in $(POWER_PATCHES); do \
 	  [ ! -s $$patch ] || patch -p1 -N -s --no-backup-if-mismatch -d $(POWER_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
@@ -54,7 +63,7 @@ POWER_TOP_WORDS = TOP_BUILD=$(POWER_TOP_BUILD) TOP_SDC=$(GRADE_TOP_SDC) TOP_SOUR
   TOP_PLACE_HOOKS="$(TOP_PLACE_HOOKS) flow/top/config_1g.mk flow/spares.tcl" \
   TOP_CTS_HOOKS="$(TOP_CTS_HOOKS) flow/top/clock_gates.tcl flow/top/gate_balance.tcl" \
   TOP_CHAN_VIEWS=$(POWER_CHAN_BUILD)/views TOP_CHAN_GDS=$(POWER_CHAN_BUILD)/final/tdec_chan.gds \
-  TOP_SIGNOFF_OUT=build/signoff/tdec_top_lp
+  TOP_SIGNOFF_OUT=build/signoff/$(POWER_TOP)
 
 power-top-place: $(POWER_BUILD)/src.done
 	$(MAKE) --no-print-directory $(POWER_TOP_WORDS) top-place
@@ -142,7 +151,7 @@ POWER_CHECK_WORDS = $(POWER_VIEW_WORDS) CHECKS_BUILD=$(POWER_BUILD)/checks SHIFT
   CHECKS_CHAN_PLACED=$(POWER_CHAN_BUILD)/placed/tdec_chan.def \
   CHECKS_CHAN_CHAINS=$(POWER_CHAN_BUILD)/reports/asap7/tdec_chan/base/scan_chains.txt \
   CHECKS_TOP_CHAINS=$(POWER_TOP_BUILD)/reports/asap7/tdec_top/base/scan_chains.txt \
-  CHECKS_SIGNOFF_TOP=$(SIGNOFF_OUT)/tdec_top_lp CHECKS_SIGNOFF_CHAN=$(SIGNOFF_OUT)/tdec_chan_lp \
+  CHECKS_SIGNOFF_TOP=$(SIGNOFF_OUT)/$(POWER_TOP) CHECKS_SIGNOFF_CHAN=$(SIGNOFF_OUT)/$(POWER_CHAN) \
   CHECKS_RTL_ROOT=$(POWER_SRC) CHECKS_CHAN_FUNC_SDC=$(GRADE_CHAN_SDC) CHECKS_TOP_FUNC_SDC=$(GRADE_TOP_SDC) \
   CHECKS_SETUP_FLOOR_PS=$(POWER_SETUP_FLOOR_PS) UTIL_TARGET=none
 
@@ -162,41 +171,41 @@ power-checks: $(POWER_TOP_BUILD)/final.done
 
 # Sign-off of the partition, then of the top with the partition's views
 power-signoff: $(POWER_TOP_BUILD)/final.done
-	signoff run signoff/tdec_chan_lp.toml --out $(SIGNOFF_OUT)/tdec_chan_lp -j 8 --record
-	signoff run signoff/tdec_top_lp.toml --out $(SIGNOFF_OUT)/tdec_top_lp -j 8 --record
+	signoff run signoff/$(POWER_CHAN).toml --out $(SIGNOFF_OUT)/$(POWER_CHAN) -j 8 --record
+	signoff run signoff/$(POWER_TOP).toml --out $(SIGNOFF_OUT)/$(POWER_TOP) -j 8 --record
 
 # Every clock gate of both levels against its enable and its bank's accesses in the workload
 POWER_GATES := $(POWER_BUILD)/gates
 
 power-gates:
 	@mkdir -p $(POWER_GATES)
-	@status=0; for level in chan top; do \
-	  python3 flow/power/gate_check.py $(SIGNOFF_OUT)/tdec_$${level}_lp $(SIGNOFF_OUT)/tdec_$${level}_lp/layout/final.v \
+	@status=0; for level in $(POWER_CHAN) $(POWER_TOP); do \
+	  python3 flow/power/gate_check.py $(SIGNOFF_OUT)/$$level $(SIGNOFF_OUT)/$$level/layout/final.v \
 	    $(POWER_GATES)/$$level.txt > $(POWER_GATES)/$$level.log 2>&1 || { tail -5 $(POWER_GATES)/$$level.log; status=1; }; \
 	  grep -E "^(Result|Largest)" $(POWER_GATES)/$$level.txt; \
 	done; exit $$status
 
 # The same check on activity made bad on purpose, which it must fail
 power-gates-bad:
-	flow/power/gate_check_bad.sh $(SIGNOFF_OUT)/tdec_chan_lp $(SIGNOFF_OUT)/tdec_chan_lp/layout/final.v $(POWER_GATES)/bad_chan
+	flow/power/gate_check_bad.sh $(SIGNOFF_OUT)/$(POWER_CHAN) $(SIGNOFF_OUT)/$(POWER_CHAN)/layout/final.v $(POWER_GATES)/bad_chan
 
 # Spare cell tables of the specification, from the 2.2 layouts, whose spares are all free
 power-spares: $(POWER_TOP_BUILD)/final.done
-	python3 flow/spare_table.py --def $(POWER_CHAN_BUILD)/final/tdec_chan.def --level tdec_chan --out doc/grade_spares_chan.rst
-	python3 flow/spare_table.py --def $(POWER_TOP_BUILD)/final/tdec_top.def --level tdec_top --out doc/grade_spares_top.rst
+	python3 flow/spare_table.py --def $(POWER_CHAN_BUILD)/final/tdec_chan.def --level tdec_chan --out $(POWER_SPARES)/grade_spares_chan.rst
+	python3 flow/spare_table.py --def $(POWER_TOP_BUILD)/final/tdec_top.def --level tdec_top --out $(POWER_SPARES)/grade_spares_top.rst
 
 # Routed pictures of both levels with the clock gates marked
 POWER_PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 power-picture: $(POWER_TOP_BUILD)/final.done
-	$(POWER_PICTURE_PYTHON) flow/power/picture.py $(POWER_CHAN_BUILD)/final/tdec_chan.def runs/power_chan_layout.png \
-	  "tdec_chan, release 2.2" $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuffix .lef,$(CHAN_MACROS)))
-	$(POWER_PICTURE_PYTHON) flow/power/picture.py $(POWER_TOP_BUILD)/final/tdec_top.def runs/power_top_layout.png \
-	  "tdec_top, release 2.2" $(POWER_CHAN_BUILD)/views/tdec_chan.lef $(FLOW_HOME)/platforms/asap7/lef/$(TOP_MACROS).lef
+	$(POWER_PICTURE_PYTHON) flow/power/picture.py $(POWER_CHAN_BUILD)/final/tdec_chan.def $(POWER_PICTURES)_chan_layout.png \
+	  "tdec_chan, release $(POWER_RELEASE)" $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuffix .lef,$(CHAN_MACROS)))
+	$(POWER_PICTURE_PYTHON) flow/power/picture.py $(POWER_TOP_BUILD)/final/tdec_top.def $(POWER_PICTURES)_top_layout.png \
+	  "tdec_top, release $(POWER_RELEASE)" $(POWER_CHAN_BUILD)/views/tdec_chan.lef $(FLOW_HOME)/platforms/asap7/lef/$(TOP_MACROS).lef
 
 # Power record of 2.2 by group, unit and SRAM, from its sign-off runs
 power-table:
-	python3 flow/power/power_table.py --release 2.2 --source "the sign-off runs of the build" \
-	  --level chan $(SIGNOFF_OUT)/tdec_chan_lp $(SIGNOFF_OUT)/tdec_chan_lp/layout/final.v signoff/tdec_chan_lp.limits.toml \
-	  --level top $(SIGNOFF_OUT)/tdec_top_lp $(SIGNOFF_OUT)/tdec_top_lp/layout/final.v signoff/tdec_top_lp.limits.toml \
-	  --rst runs/power_2_2.rst --json runs/power_2_2.json
+	python3 flow/power/power_table.py --release $(POWER_RELEASE) --source "the sign-off runs of the build" \
+	  --level chan $(SIGNOFF_OUT)/$(POWER_CHAN) $(SIGNOFF_OUT)/$(POWER_CHAN)/layout/final.v signoff/tdec_chan_lp.limits.toml \
+	  --level top $(SIGNOFF_OUT)/$(POWER_TOP) $(SIGNOFF_OUT)/$(POWER_TOP)/layout/final.v signoff/tdec_top_lp.limits.toml \
+	  --rst $(POWER_TABLE)_$(subst .,_,$(POWER_RELEASE)).rst --json $(POWER_TABLE)_$(subst .,_,$(POWER_RELEASE)).json
