@@ -19,6 +19,7 @@ include eco/eco.mk
 include grade/grade.mk
 include metal/metal.mk
 include power/power.mk
+include fix/fix.mk
 include tools/reach.mk
 
 SIGNOFF_OUT := build/signoff
@@ -74,16 +75,16 @@ early-top: $(TOP_NETLIST)
 	signoff run signoff/tdec_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/early_top
 
 # Lock and design checks of the earlier releases' configurations, whose RTL is frozen and signed off
-EARLIER_CONFIGS := tdec_chan tdec_top tdec_chan_eco tdec_top_eco tdec_chan_1g tdec_top_1g tdec_chan_metal tdec_top_metal
+EARLIER_CONFIGS := tdec_chan tdec_top tdec_chan_eco tdec_top_eco tdec_chan_1g tdec_top_1g tdec_chan_metal tdec_top_metal \
+  tdec_chan_lp tdec_top_lp
 EARLIER_CHECKS  := $(addprefix ci-earlier-,$(EARLIER_CONFIGS))
 
 .PHONY: $(EARLIER_CHECKS) metal-early-top metal-model-test
 
-$(EARLIER_CHECKS): ci-earlier-%: metal-src
+$(EARLIER_CHECKS): ci-earlier-%: power-src
 	signoff run signoff/$*.toml --only lock,design --out $(SIGNOFF_OUT)/ci_$* -j 2
 
-# Function checks of the sign-off command on both levels of release 2.2. The top's mutants are the
-# longest step of CI, so it takes the most jobs.
+# Function checks of the sign-off command on both levels of release 2.2
 .PHONY: ci-power-chan ci-power-top power-early-chan power-early-top
 
 ci-power-chan: power-src
@@ -95,13 +96,13 @@ ci-power-top: power-src
 # Constraints and taps of the 2.2 partition on its placed layout, and the 2.2 top's constraints on
 # its netlist
 power-early-chan: power-chan-flow
-	signoff run signoff/tdec_chan_lp.toml --early $(POWER_CHAN_BUILD)/placed/tdec_chan.def --out $(SIGNOFF_OUT)/early_chan_lp
+	signoff run signoff/$(POWER_CHAN).toml --early $(POWER_CHAN_BUILD)/placed/tdec_chan.def --out $(SIGNOFF_OUT)/early_$(POWER_CHAN)
 
 # The partitions have no timing view here, so the netlist does not depend on the order of the build.
 power-early-top: power-src
 	$(MAKE) --no-print-directory TOP_BUILD=$(POWER_BUILD)/top_synth TOP_SDC=$(GRADE_TOP_SDC) TOP_SOURCES="$(power_top_sources)" \
 	  TOP_THREADS=$(POWER_THREADS) TOP_CHAN_VIEWS=$(POWER_BUILD)/no_views top-synth
-	signoff run signoff/tdec_top_lp.toml --early $(POWER_BUILD)/top_synth/synth/tdec_top.v --out $(SIGNOFF_OUT)/early_top_lp
+	signoff run signoff/$(POWER_TOP).toml --early $(POWER_BUILD)/top_synth/synth/tdec_top.v --out $(SIGNOFF_OUT)/early_$(POWER_TOP)
 
 # Constraints of the 2.1 top on its resynthesized netlist
 metal-early-top: $(METAL_BUILD)/top_synth.done
@@ -116,29 +117,44 @@ metal-model-test: metal-src
 ci:
 	@status=0; \
 	  $(MAKE) -k model-test cases-check metal-model-test || status=1; \
-	  $(MAKE) -k -j 3 --output-sync=target ci-power-chan ci-power-top power-chan-flow || status=1; \
-	  $(MAKE) -k -j 3 --output-sync=target power-early-chan power-early-top grade-sdc-check || status=1; \
+	  $(MAKE) -k -j 3 --output-sync=target ci-fix-chan ci-fix-top fix-chan-flow || status=1; \
+	  $(MAKE) -k -j 4 --output-sync=target fix-early-chan fix-early-top grade-sdc-check bench-fix-2.2 || status=1; \
 	  $(MAKE) -k -j 6 --output-sync=target $(EARLIER_CHECKS) || status=1; \
 	  exit $$status
 
-# Release 2.2: the 2.0 layouts, whose ports, pins and outline its sign-off compares, then both levels
-# of the power-recovered grade to GDS, their proof against the 2.1 RTL, their clocks measured, the
-# sign-off command on both, the project's views and checks of the 2.2 hierarchy with the clock gate
-# check, and the power record. Only this target writes committed files (spare tables, pictures, power
-# record).
-.PHONY: signoff signoff-2.1 signoff-2.0 signoff-1.2
+# Release 2.3: the 2.0 layouts, whose ports, pins and outline its sign-off compares, then both levels
+# of the repaired RTL to GDS on the flows of 2.2, their proof against the 2.3 RTL, their clocks
+# measured, the sign-off command on both, the project's views and checks of the 2.3 hierarchy with the
+# clock gate check, and the power record. Only this target writes committed files (spare tables,
+# pictures, power record).
+.PHONY: signoff signoff-2.2 signoff-2.1 signoff-2.0 signoff-1.2
 signoff:
 	$(MAKE) --no-print-directory grade-top
-	$(MAKE) --no-print-directory power-top
-	$(MAKE) --no-print-directory power-equiv
-	$(MAKE) --no-print-directory power-clock power-spares power-picture
-	$(MAKE) --no-print-directory power-signoff
-	$(MAKE) --no-print-directory power-views
-	$(MAKE) --no-print-directory power-checks
-	$(MAKE) --no-print-directory power-table
+	$(MAKE) --no-print-directory fix-top
+	$(MAKE) --no-print-directory fix-equiv
+	$(MAKE) --no-print-directory fix-clock fix-spares fix-picture
+	$(MAKE) --no-print-directory fix-signoff
+	$(MAKE) --no-print-directory fix-views
+	$(MAKE) --no-print-directory fix-checks
+	$(MAKE) --no-print-directory fix-table
 
 # Pictures and spare tables of the earlier releases, written under build/
 EARLIER := build/earlier
+
+# Release 2.2: the 2.0 layouts, both power-recovered levels to GDS, their proof against the 2.1 RTL,
+# the sign-off command on both, and the project's views and checks of the 2.2 hierarchy
+EARLIER_POWER = POWER_SPARES=$(EARLIER)/2.2 POWER_PICTURES=$(EARLIER)/2.2/power POWER_TABLE=$(EARLIER)/2.2/power
+
+signoff-2.2:
+	$(MAKE) --no-print-directory grade-top
+	$(MAKE) --no-print-directory power-top
+	$(MAKE) --no-print-directory power-equiv
+	@mkdir -p $(EARLIER)/2.2
+	$(MAKE) --no-print-directory $(EARLIER_POWER) power-clock power-spares power-picture
+	$(MAKE) --no-print-directory power-signoff
+	$(MAKE) --no-print-directory power-views
+	$(MAKE) --no-print-directory power-checks
+	$(MAKE) --no-print-directory $(EARLIER_POWER) power-table
 
 # Release 2.1: both levels of the 1.0 GHz grade to GDS without their sign-off, the metal-only ECO on
 # each, the sign-off command on both, and the project's views and checks of the 2.1 hierarchy
