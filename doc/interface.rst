@@ -41,7 +41,7 @@ Top-level ports
    * - ``reg_addr[11:0]``
      - in
      - cfg_clk
-     - Byte address, a multiple of 4.
+     - Byte address. An unaligned address names no register.
    * - ``reg_wdata[31:0]``
      - in
      - cfg_clk
@@ -251,6 +251,7 @@ The demux handles each packet as follows, in this order.
    it has the frame-start flag but the frame before has had no frame-end
    packet, when it lacks the frame-start flag after a frame-end packet, or
    when it has the frame-end flag while two frame ends are already waiting.
+   The drop is counted, and the flag clears, at the packet's last byte.
 
 A dropped packet is dropped whole: none of its bytes reach the buffer. A
 packet fits when the buffer's free words, times 16, less the bytes already held
@@ -276,10 +277,17 @@ one stream (a bucket of one maximum packet, filled at 300 Mb/s). A stream is
 served once it holds 54 words (864 bytes) or the rest of a frame, and the
 engine visits each ready stream at least once every 2,000 core cycles
 (2.4 us). A stream just below the threshold therefore holds at most
-863 + 1,024 + 90 bytes, within its 2,048-byte buffer. Traffic that breaks the
-rule, or a frame store that holds off the writes, can overflow a buffer. The
-packet is then dropped as above and the stream resynchronizes at the next
-frame start.
+863 + 1,024 + 90 bytes, within its 2,048-byte buffer, provided that its engine
+keeps up. The engine takes two cycles a symbol and at most 16 for the switch
+after an MCU, and four 1080p60 streams bring 4 x 0.972 MCUs a microsecond, so
+the four streams of an engine may carry on average at most about 101 symbols an
+MCU at 850 MHz (4 x 0.972 x (2 x 101 + 16) = 848 cycles a microsecond), that is
+at least 3.05 bits a symbol at 300 Mb/s, and about 120 symbols an MCU (2.56
+bits a symbol) at 1.0 GHz. The average counts over any 1.9 us, the time that
+the 71 bytes left in the buffer hold. Denser streams can overflow a buffer even
+when paced, as can traffic that breaks the rule or a frame store that holds off
+the writes. The packet is then dropped as above and the stream resynchronizes
+at the next frame start.
 
 Stream format
 -------------
@@ -407,7 +415,8 @@ afterwards as 1.
      - VERSION
      - RO
      - bits 31:16 = 1, bits 7:4 = layout revision (0 up to release 2.0, 1
-       in release 2.1, 2 in release 2.2), bits 3:0 = ENGINES
+       in release 2.1, 2 in release 2.2, 3 in release 2.3), bits 3:0 =
+       ENGINES
    * - 0x008
      - AXI_ERR_COUNT
      - RW
@@ -441,8 +450,8 @@ afterwards as 1.
 Stream g = 8c + s is stream s of channel c. The map addresses eight streams a
 channel, as built with ENGINES = 2. A build with three engines needs a wider
 stream field in the channel map and in CTX_ADDR. A write to CFG[g] is passed on to
-the channel. A write that changes W or H while the stream is enabled keeps the
-old W and H and applies only the enable bit.
+the channel. A write that changes W or H of a stream that was enabled before
+the write keeps the old W and H and applies only the enable bit.
 
 Channel register map (word index w in the window):
 
@@ -456,14 +465,17 @@ Channel register map (word index w in the window):
      - Content
    * - 0x00 + s
      - STREAM_CFG[s]
-     - RO
-     - the channel's copy of CFG[g], written by the top over the control bus
-       with the same rule for W and H
+     - RO through the top's window. The top writes word s over the control
+       bus.
+     - the channel's copy of CFG[g], with the same rule for W and H
    * - 0x08 + s
      - STREAM_STATUS[s]
      - RO
      - bit 0 in sync, bit 1 busy (the engine holds the stream), bit 2 frame
-       open, bits 15:8 buffer words in use
+       open (from the engine's first switch to the frame until its last MCU
+       or until the frame is abandoned), bits 15:8 buffer words in use (whole
+       words of packets received to their last byte and not yet freed or
+       discarded, the partial word of a frame-end packet included)
    * - 0x10 + s
      - DROP_COUNT[s]
      - RW
@@ -514,7 +526,8 @@ PERF counts, for each engine, the largest number of cycles from the retiring of
 one symbol to the retiring of the next (2 at one symbol every two cycles)
 that it retires from one stream while that stream's payload is available and
 its blocks are accepted, and the largest number of cycles in which it retires
-nothing because of a stream switch.
+nothing because of a stream switch. Cycles between MCUs, such as a wait for a
+segment credit or for a frame end, are not counted.
 
 Requests that meet
 ------------------
@@ -533,9 +546,12 @@ Requests that meet
      - the write goes first; the engine reads in the next cycle
    * - Two channels writing one tile-line bank
      - round robin among the four channels and the AXI master's read
-   * - CFG write disabling a stream that is being decoded
-     - the engine abandons the stream at once, sends an abort quad and
-       releases it; no state is saved
+   * - CFG write disabling a stream whose frame is open
+     - the engine abandons the frame at once, whatever stream it is
+       decoding; the abort quad leaves the engine and the stream is released
+       at most 9 core cycles after the write's ``csr_ack``, and the quad
+       reaches ``quad_data`` at most 14 cycles after it, later if quad
+       backpressure holds it; no state is saved
    * - Loss of sync or a disable in the cycle in which the engine starts a
        switch to the stream, whose frame is open
      - the switch goes on and the engine then abandons the frame without
@@ -555,7 +571,11 @@ Requests that meet
      - as the error alone: one abort quad, ERROR_COUNT counts the error once
        and FRAME_COUNT does not count the frame
    * - Register access during a core reset
-     - not acknowledged until the core domain has left reset, then performed
+     - not acknowledged until the core domain has left reset, then performed.
+       An access that the core domain has taken when its reset starts may
+       instead complete before the reset. A read then returns the register's
+       value, and the reset clears what a write set, except that a committed
+       context word is kept.
    * - Register access during a cfg reset
      - the master keeps ``reg_req`` low; a request that has reached the core
        domain completes there, and its acknowledge is lost; a new request is
@@ -580,16 +600,21 @@ domain that it reaches. Hold each one low for at least 50 ns.
        assembler, crossbar, banks' state, AXI master, and the register block
        (all registers to 0), and both pointers of each lane FIFO. The lanes are
        ignored until it ends. AXI valid outputs fall at once; the frame store's
-       port is reset with it. Every stream is left disabled.
+       port is reset with it. Every stream is left disabled. The context
+       memories keep their contents, except that a context commit that the
+       reset meets before the core domain has taken it is performed after the
+       reset, with CTX_ADDR and the staged words cleared.
    * - ``rx_rstN_n``
      - Clears lane N's capture flops and both pointers of its FIFO. A packet
-       in flight on the lane is cut and dropped by the demux. Other lanes and
-       the decoding of data already in the buffers go on.
+       in flight on the lane is cut and dropped by the demux. A packet of
+       which only the first byte has arrived when the reset starts may be
+       lost without a count. Other lanes and the decoding of data already in
+       the buffers go on.
    * - ``cfg_rst_n``
      - Clears the register port's front end. Registers keep their values.
 
-A lane is taken up again at most 8 ``rx_clk`` cycles after the later of its
-reset and the core reset ends. A packet whose ``sop`` comes within those 8
-cycles is either taken whole or dropped whole, and every packet that starts
-later is taken. A packet cut by a core reset is not counted, because the core
-reset clears the counters.
+A lane is taken up again at most 8 ``rx_clk`` cycles after the rising edge of
+``rx_rstN_n`` or ``core_rst_n`` at its pin, whichever rises later. A packet
+whose ``sop`` comes within those 8 cycles is either taken whole or dropped
+whole, and every packet that starts later is taken. A packet cut by a core
+reset is not counted, because the core reset clears the counters.

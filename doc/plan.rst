@@ -65,7 +65,8 @@ no SRAM here has a write mask. A word is written when it is full and again at
 the packet's last byte. A packet's words become visible to the engine, by a
 committed write pointer, only at its last byte. A frame-end packet flushes the
 partial word, so every frame starts on a word boundary, and pushes a frame-end
-mark (the word pointer after the frame) into a queue of two per stream.
+mark (the word pointer after the frame and the byte lane of its last byte)
+into a queue of two per stream.
 
 Each stream has a sync flag in flops. Reset, a disable, a decode error and a
 dropped packet clear it. While it is clear the demux discards the stream's
@@ -152,12 +153,15 @@ window carries its remaining bits. Payload bytes lie in a buffer word in
 arrival order from bits 7:0 upwards.
 
 A code that matches no length, a size out of range, a coefficient or ZRL past
-position 63, or a frame whose payload ends before its last MCU raises a decode
-error. The engine then sends an abort quad, drops the stream without a state
-save and leaves it to resynchronize. A stream that loses sync in the cycle in
-which a switch to it starts is loaded first and then dropped in the same way,
-before any of its MCUs is decoded. After the last MCU of a frame the engine
-skips to the frame-end mark. The stream format has no byte stuffing or markers.
+position 63, or a symbol that runs past the frame's last byte, which the
+frame-end mark gives, raises a decode error. The engine then sends an abort
+quad, drops the stream without a state save and leaves it to resynchronize. A
+stream that loses sync in the cycle in which a switch to it starts is loaded
+first and then dropped in the same way, before any of its MCUs is decoded.
+After the last MCU of a frame the stream is no longer busy, and the engine
+frees each later word of the frame as it arrives until the frame-end mark. A
+loss of sync meanwhile releases the stream without an abort quad. The stream
+format has no byte stuffing or markers.
 
 Dequantizer
 ~~~~~~~~~~~
@@ -203,7 +207,9 @@ Each engine retires one symbol every two cycles, 425 Msymbols/s. A stream
 switch costs at most 16 cycles. The two figures are measured by the engines'
 PERF registers in the top-level testbench's workload run, which sustains all 32
 streams. The frame store needs 32 x 480 x 270 x 2 bytes x 60 per second, about
-500 MB/s, against 6.8 GB/s of AXI bandwidth at one beat in two cycles.
+500 MB/s, against the port's capacity of 6.8 GB/s at one beat in two cycles.
+The master keeps no fixed beat rate. With all 32 streams and a slave that is
+always ready it averages about one beat in 2.6 cycles inside a burst.
 
 Clocks and resets
 -----------------
@@ -694,3 +700,28 @@ see ports only, so ``make power-gates`` also reads each gate's output toggles
 from the sign-off workload's activity, and fails on a gate that pulses in more
 cycles than its enable is high or in fewer than its busiest register changes.
 
+
+Release 2.3: repairs
+--------------------
+
+Release 2.3 is release 2.2 with four faults of its RTL repaired, laid out anew
+with the flows, floorplan, clock gate trees, outline, pins and pin order of
+release 2.2. The interface states the repaired behaviour.
+
+- An abort quad of a stream that the engine is not decoding goes into a free
+  place of the block queue in any cycle in which no block is pushed, between
+  the blocks of another stream's MCU if need be. The stream is released at
+  most 9 core cycles after a disabling write's ``csr_ack``.
+- A stream is not busy after its frame's last MCU. The engine frees the
+  frame's later words as they arrive, and a loss of sync before the frame end
+  releases the stream without an abort quad.
+- The frame-end mark carries the byte lane of the frame's last byte, and the
+  engine raises a decode error on the first symbol that runs past that byte.
+  The 64 lane flops of the marks sit behind the demux's mark gates (316
+  registers behind its 17 gates).
+- The core's read data register is not reset, so that it holds while the
+  register port takes it, and the port withdraws its request to the core once
+  it has acknowledged the access. An access is then performed once, and a
+  read met by a core reset returns the register's value.
+
+VERSION bits 7:4 read 3 in release 2.3 (VERSION 0x0001_0032).
