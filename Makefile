@@ -116,9 +116,9 @@ metal-model-test: metal-src
 # Run every stage even after a failed one, and fail at the end
 ci:
 	@status=0; \
-	  $(MAKE) -k model-test cases-check metal-model-test || status=1; \
+	  $(MAKE) -k model-test cases-check metal-model-test bench-fix-2.2 || status=1; \
 	  $(MAKE) -k -j 3 --output-sync=target ci-fix-chan ci-fix-top fix-chan-flow || status=1; \
-	  $(MAKE) -k -j 4 --output-sync=target fix-early-chan fix-early-top grade-sdc-check bench-fix-2.2 || status=1; \
+	  $(MAKE) -k -j 2 --output-sync=target fix-early grade-sdc-check || status=1; \
 	  $(MAKE) -k -j 6 --output-sync=target $(EARLIER_CHECKS) || status=1; \
 	  exit $$status
 

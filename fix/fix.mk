@@ -21,6 +21,12 @@ $(FIX_TARGETS): fix-%:
 # The copy first, once, so that steps run side by side do not write it together
 $(filter-out fix-src,$(FIX_TARGETS)): fix-src
 
+# Both early checks in one make, since two makes side by side would both rewrite the content stamps
+.PHONY: fix-early
+
+fix-early: fix-src
+	$(MAKE) --no-print-directory $(FIX_WORDS) -k -j 2 --output-sync=target power-early-chan power-early-top
+
 # Function checks of the sign-off command on both levels. The top's mutants are the longest step of
 # CI, so it takes the most jobs.
 ci-fix-chan: fix-src
