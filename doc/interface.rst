@@ -575,7 +575,8 @@ Requests that meet
        An access that the core domain has taken when its reset starts may
        instead complete before the reset. A read then returns the register's
        value, and the reset clears what a write set, except that a committed
-       context word is kept.
+       context word is kept. If ``reg_req`` is still high when the core
+       domain leaves reset, such an access is performed once more.
    * - Register access during a cfg reset
      - the master keeps ``reg_req`` low; a request that has reached the core
        domain completes there, and its acknowledge is lost; a new request is

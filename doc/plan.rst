@@ -573,10 +573,11 @@ The place of a cluster below is the lower left corner of its cells, from the
 die's lower left corner.
 
 Release 2.1 used some of these spares (see *Release 2.1: metal-only
-revision*). Release 2.2 is laid out anew with the 2.1 function in its RTL, so
-its spares are all free again, and the tables below come from the final
-layouts of 2.2. ``make signoff-2.1`` writes the 2.1 tables, with the spares
-that 2.1 connects, under ``build/earlier/2.1``.
+revision*). Releases 2.2 and 2.3 are laid out anew from RTL that holds the
+2.1 changes, so their spares are all free again, and the tables below come
+from the final layouts of 2.3. ``make signoff-2.2`` and ``make signoff-2.1`` write
+the tables of their releases, 2.1's with the spares that it connects, under
+``build/earlier``.
 
 .. rubric:: Spare clusters of ``tdec_chan``
 
@@ -720,8 +721,7 @@ release 2.2. The interface states the repaired behaviour.
   The 64 lane flops of the marks sit behind the demux's mark gates (316
   registers behind its 17 gates).
 - The core's read data register is not reset, so that it holds while the
-  register port takes it, and the port withdraws its request to the core once
-  it has acknowledged the access. An access is then performed once, and a
-  read met by a core reset returns the register's value.
+  register port takes it, and a read met by a core reset returns the
+  register's value.
 
 VERSION bits 7:4 read 3 in release 2.3 (VERSION 0x0001_0032).
