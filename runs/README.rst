@@ -580,7 +580,58 @@ dash means the stage did not produce the figure.
      - 0
      - 6,899
 
-The 2.2 runs are recorded in `power_recovery.rst <power_recovery.rst>`_. The trial is recorded in `trial.rst <trial.rst>`_. The top's routed runs are recorded in
+   * - repair-dev-chan
+     - 8ab1af7
+     - tdec_chan_fix
+     - development build: SIGNOFF PASS
+     - +0.057
+     - 0
+     - +0.017
+     - \-
+     - 0
+     - 6,138
+   * - repair-dev-top
+     - 8ab1af7
+     - tdec_top_fix
+     - development build: FAIL gatesim on the synthesized netlist (withdrawing register front end), every other check run passed
+     - +0.068
+     - 0
+     - +0.010
+     - \-
+     - \-
+     - \-
+   * - release-2.3-chan
+     - 44e79c8
+     - tdec_chan_fix
+     - clean make signoff: SIGNOFF PASS
+     - +0.057
+     - 0
+     - +0.017
+     - \-
+     - 0
+     - 6,138
+   * - release-2.3-top
+     - 44e79c8
+     - tdec_top_fix
+     - clean make signoff: SIGNOFF PASS; make fix-checks FAIL (flat func setup at SS +21.2 ps against the 25 ps floor)
+     - +0.068
+     - 0
+     - +0.010
+     - \-
+     - 0
+     - 7,203
+   * - release-2.3-chan-bars
+     - 44e79c8
+     - tdec_chan_fix
+     - signoff --release on the clean run: SIGNOFF PASS
+     - +0.057
+     - 0
+     - +0.017
+     - \-
+     - 0
+     - 6,138
+
+The 2.3 runs are recorded in `repair_2_3.rst <repair_2_3.rst>`_ and `release_2_3.rst <release_2_3.rst>`_, and its mutant survivors in `mutants_2_3.rst <mutants_2_3.rst>`_. The 2.2 runs are recorded in `power_recovery.rst <power_recovery.rst>`_. The trial is recorded in `trial.rst <trial.rst>`_. The top's routed runs are recorded in
 `top_first_route.rst <top_first_route.rst>`_, `top_clock_eco.rst <top_clock_eco.rst>`_ and
 `top_signoff.rst <top_signoff.rst>`_. The channel's routed runs are
 recorded in `chan_signoff_1.rst <chan_signoff_1.rst>`_, `chan_signoff_2.rst

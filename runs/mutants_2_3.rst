@@ -1,9 +1,10 @@
 Mutant survivors of the 2.3 partition
 =====================================
 
-The sign-off run of ``tdec_chan_fix`` in the development build of release 2.3
-drew the mutants below from the 2.3 RTL and ran them against the 2.3 benches.
-It caught 28 of 30 in the whole draw and 14 of 20 in the control draw, the bar
+The sign-off runs of ``tdec_chan_fix`` in the development build of release
+2.3 and in the release run of commit 44e79c8 drew the mutants below from the
+2.3 RTL and ran them against the 2.3 benches, with the same verdicts. Each
+caught 28 of 30 in the whole draw and 14 of 20 in the control draw, the bar
 being 26 and 14::
 
    signoff run signoff/tdec_chan_fix.toml --out build/signoff/tdec_chan_fix -j 8 --record
@@ -147,5 +148,6 @@ failed all twelve runs:
 The top's draw in the same build (``tdec_top_fix``) is in the README's figures
 and was not traced here.
 
-The twelve channel runs took 28.8 s together in the command's simulator, below
-its 40 s guide, so a test that a later release adds must stay short.
+The twelve channel runs took 23.2 to 28.8 s together in the command's
+simulator, below its 40 s guide, so a test that a later release adds must
+stay short.

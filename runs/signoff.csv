@@ -44,6 +44,22 @@ tdec_chan_eco,setup_slack_ns,0.09544
 tdec_chan_eco,synth_cells,28860
 tdec_chan_eco,timed_endpoints,40775
 tdec_chan_eco,wire_length_um,381730
+tdec_chan_fix,bench_stream_switch_cycles,12
+tdec_chan_fix,bench_symbol_interval_cycles,2
+tdec_chan_fix,cell_area_um2,6137.74
+tdec_chan_fix,core_area_um2,25643.9
+tdec_chan_fix,die_area_um2,26340.3
+tdec_chan_fix,excepted_endpoints,19047
+tdec_chan_fix,exceptions,18
+tdec_chan_fix,hold_slack_ns,0.016788
+tdec_chan_fix,logic_power_mw,5.12545
+tdec_chan_fix,max_delays_ns,1
+tdec_chan_fix,period_ns,1
+tdec_chan_fix,power_mw,62.8849
+tdec_chan_fix,setup_slack_ns,0.056627
+tdec_chan_fix,synth_cells,28489
+tdec_chan_fix,timed_endpoints,41332
+tdec_chan_fix,wire_length_um,380385
 tdec_chan_lp,bench_stream_switch_cycles,12
 tdec_chan_lp,bench_symbol_interval_cycles,2
 tdec_chan_lp,cell_area_um2,5973.29
@@ -123,6 +139,23 @@ tdec_top_eco,setup_slack_ns,0.114987
 tdec_top_eco,synth_cells,35896
 tdec_top_eco,timed_endpoints,49380
 tdec_top_eco,wire_length_um,373633
+tdec_top_fix,bench_cycles,29074
+tdec_top_fix,bench_stream_switch_cycles,12
+tdec_top_fix,bench_symbol_interval_cycles,2
+tdec_top_fix,cell_area_um2,7203.12
+tdec_top_fix,core_area_um2,107207
+tdec_top_fix,die_area_um2,195473
+tdec_top_fix,excepted_endpoints,20286
+tdec_top_fix,exceptions,23
+tdec_top_fix,hold_slack_ns,0.009794
+tdec_top_fix,logic_power_mw,7.02409
+tdec_top_fix,max_delays_ns,1
+tdec_top_fix,period_ns,1
+tdec_top_fix,power_mw,283.842
+tdec_top_fix,setup_slack_ns,0.068133
+tdec_top_fix,synth_cells,37494
+tdec_top_fix,timed_endpoints,51166
+tdec_top_fix,wire_length_um,380032
 tdec_top_lp,bench_cycles,29074
 tdec_top_lp,bench_stream_switch_cycles,12
 tdec_top_lp,bench_symbol_interval_cycles,2

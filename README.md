@@ -7,8 +7,9 @@ coefficients of each 8 x 8 block and writes a 480 x 270 UYVY tile per stream to
 the frame store over AXI4. It is built in ASAP7 as four hardened channel
 partitions (`tdec_chan`) under an L-shaped top (`tdec_top`), in two speed
 grades with the same outline and pins: 850 MHz (release 1.2) and 1.0 GHz
-(release 2.0). Release 2.1 is a metal-only revision of the 1.0 GHz grade, and
-release 2.2 its power recovery.
+(release 2.0). Release 2.1 is a metal-only revision of the 1.0 GHz grade,
+release 2.2 its power recovery, and release 2.3 repairs four faults of the 2.2
+RTL.
 
 ![tdec_top of the 1.0 GHz grade, routed](runs/grade_top_layout.png)
 
@@ -21,7 +22,20 @@ and [runs/metal_top_layout.png](runs/metal_top_layout.png), and the 850 MHz
 layouts are [runs/top_layout.png](runs/top_layout.png) and
 [runs/chan_layout.png](runs/chan_layout.png).
 
-**Status: releases 2.2, 2.1, 2.0 and 1.2 signed off.** Release 2.2: one
+**Status: release 2.3 passes the sign-off command at both levels but misses one
+of the project's own checks, so it is not signed off; releases 2.2, 2.1, 2.0
+and 1.2 are signed off.** Release 2.3: one `make signoff` from a clean
+checkout of commit 44e79c8 ended in SIGNOFF PASS for `tdec_chan_fix` (29
+passed) and `tdec_top_fix` (30 passed), and `signoff run --release` passed on
+the partition (30 passed); its run on the top had not ended at this commit. Every check of `make fix-checks` and the clock
+gate check passed but one: flat setup at SS is +21.2 ps against the project's
+25 ps floor, on `scan_en` into the scan enable pins of the partition farthest
+from the pin, under their 1.0 ns max delay. The path meets its bound, and the
+miss stands in `signoff/pending` with its cause
+([runs/release_2_3.rst](runs/release_2_3.rst)). The routed layouts of 2.3,
+with the clock gates marked, are
+[runs/fix_chan_layout.png](runs/fix_chan_layout.png) and
+[runs/fix_top_layout.png](runs/fix_top_layout.png). Release 2.2: one
 `make signoff` from a clean checkout of commit a78c709 ended in SIGNOFF PASS
 for `tdec_chan_lp` and `tdec_top_lp`, with every check of `make power-checks`
 and the clock gate check passing, and with logic power of 5.07 mW per
@@ -50,8 +64,102 @@ flat check's setup floor (0 ps for them).
 Release 1.1 was commit 6d09510 and release 1.0 commit ab72ed0. The RTL in
 `rtl/` is frozen at commit 7f375c4 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst));
 release 1.2 changes it by the patch in `eco/`, the 1.0 GHz grade by that patch
-and the one in `grade/`, release 2.1 by those and the one in `metal/`, and
-release 2.2 by those and the one in `power/`.
+and the one in `grade/`, release 2.1 by those and the one in `metal/`, release
+2.2 by those and the one in `power/`, and release 2.3 by those and the one in
+`fix/`. The 2.3 layout does not use the metal-only ECO of 2.1 (`metal/metal.mk`,
+`flow/metal/`) or the ECO of 1.2 (`eco/eco.mk`, the partition's ECO scripts in
+`flow/chan/`). They stay in the tree for `make signoff-2.1` and
+`make signoff-1.2`, outside CI, and last ran at commit a7f7d46 (2.1) and
+08a8e61 (1.2 and 2.0).
+
+## Release 2.3: repairs of the 2.2 RTL
+
+Release 2.3 is release 2.2 with four faults of its RTL repaired, laid out anew
+with the 2.2 flows, floorplan and clock gate trees in the outline, pins and pin
+order of release 2.0. The specification's *Release 2.3: repairs* section lists
+the changes, the interface states the repaired behaviour, and
+[runs/repair_2_3.rst](runs/repair_2_3.rst) records the development build.
+
+- A disable or other loss of sync of a stream that the engine is not decoding
+  released the stream and sent its abort quad only after the current stream's
+  MCU (up to 975 cycles). The abort quad now goes into any free place of the
+  block queue: the stream is released at most 9 core cycles after the
+  disabling write's `csr_ack`, and the quad reaches `quad_data` at most 14
+  cycles after it.
+- A stream that lost sync between its frame's last MCU and its frame end stayed
+  busy for good, and a long tail after the last MCU could overflow its buffer.
+  The stream is now not busy after its last MCU, the engine frees the later
+  words as they arrive, and a loss of sync before the frame end releases the
+  stream without an abort quad.
+- A register read met by a core reset could be acknowledged with 0. The core's
+  read data register is no longer reset, so the read returns the register's
+  value.
+- A payload that ended inside its last buffer word was decoded on through the
+  padding ones. The frame-end mark carries the byte lane of the frame's last
+  byte, and the first symbol past it raises a decode error.
+- VERSION bits 7:4 read 3 (VERSION 0x0001_0032).
+- Tests: a patch over the locked benches (`fix/tests.patch`) adds
+  `abort_other`, `end_release` and `short_payload` to the channel bench and
+  `end_release` and `reset_read` to the top bench, each in an existing run.
+  The five runs that hold them fail on the 2.2 RTL (`make bench-fix-2.2`, in
+  CI) and pass on 2.3 (`make bench-fix`).
+- Equivalence: the partition's placed netlist and the top's synthesized
+  netlist, with the partitions as black boxes, are proved against the 2.3 RTL
+  (`make fix-equiv`): EQUIVALENT at both levels.
+- The scripts of earlier releases are unchanged but for the names that the 2.2
+  steps now take as make variables, so that `fix/fix.mk` runs those steps on
+  the 2.3 sources. `make signoff-2.2` keeps release 2.2.
+
+Figures of 2.3 come from the release run of commit 44e79c8, those of 2.2 from
+the release run of commit a78c709. Power is the sign-off command's estimate.
+
+| Figure | 2.2 (a78c709) | 2.3 (44e79c8) |
+|---|---|---|
+| Partition setup / hold, sign-off | +51.2 / +14.5 ps | +56.6 / +16.8 ps |
+| Top setup / hold, sign-off | +65.6 / +7.3 ps | +68.1 / +9.8 ps |
+| Flat func setup at SS / hold at FF | +43.5 / +7.1 ps | +21.2 / +9.8 ps (floor 25 ps missed) |
+| Flat shift hold at SS / FF | +29.1 / +3.8 ps | +22.1 / +8.9 ps |
+| core_clk insertion / skew at SS | 532.0 / 98.9 ps | 539.1 / 97.3 ps |
+| Partition logic power (goal at most 6.2 mW) | 5.07 mW | 5.13 mW |
+| Top logic power (goal at most 11.0 mW) | 6.51 mW | 7.02 mW |
+| Block power at the workload | 283.1 mW | 283.8 mW |
+| Cells placed, partition / top | 38,841 / 46,127 | 40,134 / 46,893 |
+| Cell area, partition / top | 5,973.3 / 7,153.7 um2 | 6,137.7 / 7,203.1 um2 |
+| SLVT, partition / top | 5.0 / 5.3% | 5.4 / 4.8% |
+| Drop, partition / top / both | 0.53 / 1.14 / 1.67% | 0.52 / 1.14 / 1.66% |
+| Mutants caught, partition / top | 28 and 14 / 27 and 18 | 28 and 14 / 27 and 19 |
+| Coverage, lines / branches | 100 / 99.8%, 100 / 99.5% | 100 / 99.8%, 100 / 99.6% |
+
+Open for release 2.3, with their reasons:
+
+- Flat setup at SS is +21.2 ps against the project's 25 ps floor, which the
+  locked goal of at least +25 ps at every corner and mode sets for each level.
+  The path is `scan_en` into `u_chan3`'s DROP_COUNT scan enable pins under
+  their 1.0 ns max delay: 325 ps of the top's buffers to the partition
+  farthest from the pin, and 604 ps of the partition's own buffers, which the
+  new layout built more slowly than 2.2's (+43.5 ps flat). The partition has
+  no budget for the top's part of `scan_en`. A budget in its constraints and a
+  new layout, or a top ECO that feeds `u_chan3` sooner, each with both
+  sign-offs and the checks again, is the next fix.
+- A master that holds `reg_req` past the end of a core reset that met its
+  access after the acknowledge has that access performed once more, as the
+  interface states. A front end that withdrew its request once acknowledged
+  avoided that, but the sign-off command's gate simulation failed the top's
+  synthesized netlist with it (reads returned the access before), while the
+  routed netlist passed, the netlist was proved equal to its RTL and the
+  project's simulator passed it. The cause was not found, and 2.3 keeps the
+  2.2 front end.
+- Eight mutants of the partition survive, as on 2.2: five change no port, and
+  three are misses (two one-cycle shifts that the interface leaves open, one
+  from a power-up state that the command never starts from). Each is argued
+  in [runs/mutants_2_3.rst](runs/mutants_2_3.rst). The control draw is at its
+  bar (14 of 20).
+- The top's twelve runs took 51.9 s together in the command's simulator in the
+  release run, which ran beside other jobs, above the 40 s that its guide
+  asks for. The partition's took 23.2 s.
+- core_clk skew across the hierarchy is 97.3 ps against its limit of 100 ps.
+- Every item listed as open for 2.2 below still holds, except the mutant
+  reason, which the record above replaces.
 
 ## Release 2.2: power recovery of the 1.0 GHz grade
 
@@ -125,8 +233,10 @@ Open for release 2.2, with their reasons:
   after the tree added about 1,700 hold buffers at the top.
 - The mutant draw of the sign-off command differs on the 2.2 RTL. Six control
   mutants of the partition survive (14 of 20, the bar is 14), all in the
-  engines and the lane FIFO, which 2.2 does not change; the 2.2 test patch may
-  change only the VERSION value, so they stay listed without a new test.
+  engines, and two more of the whole draw, one in the engines' table limits
+  and one in the lane FIFO's write pointer clear, a FIFO that 2.2 rewrote with
+  a clock gate on each entry. The same eight survive on 2.3, which settles
+  each of them ([runs/mutants_2_3.rst](runs/mutants_2_3.rst)).
 - The gate check compares counts over the whole run, not cycle by cycle, and
   takes the enable's duty as its enabled cycles; a gate that pulses in the
   wrong cycles with the same count, or whose enable is stuck high, passes it.
@@ -441,10 +551,14 @@ team's synthesis, layout, simulation and equivalence tools named in
 | Command | What it does |
 |---|---|
 | `make test` | model self-tests, generated cases against their generator, both testbenches in the simulator |
-| `make ci` | what CI runs: the above checks and the 2.1 model's, the sign-off command's function checks on both levels of release 2.2 (with coverage and mutants), the 2.2 partition's flow through placement with its floorplan check, equivalence proof and early check, the early check of the 2.2 top on its synthesized netlist, and lock and design of every earlier configuration |
-| `make signoff` | release 2.2: the 2.0 layouts (the reference of its frozen pins and outline), both 2.2 levels from the sources to GDS, their proof against the 2.1 RTL, clock measurement, spare tables and pictures, the sign-off command on `tdec_chan_lp` and `tdec_top_lp` (recording their figures in runs/signoff.csv), the views and checks of the 2.2 hierarchy with the clock gate check, and the power record runs/power_2_2.rst |
+| `make ci` | what CI runs: the above checks and the 2.1 model's, the 2.3 runs that must fail on the 2.2 RTL, the sign-off command's function checks on both levels of release 2.3 (with coverage and mutants), the 2.3 partition's flow through placement with its floorplan check, equivalence proof and early check, the early check of the 2.3 top on its synthesized netlist, and lock and design of every earlier configuration |
+| `make signoff` | release 2.3: the 2.0 layouts (the reference of its frozen pins and outline), both 2.3 levels from the sources to GDS, their proof against the 2.3 RTL, clock measurement, spare tables and pictures, the sign-off command on `tdec_chan_fix` and `tdec_top_fix` (recording their figures in runs/signoff.csv), the views and checks of the 2.3 hierarchy with the clock gate check, and the power record runs/power_2_3.rst |
+| `make fix-chan fix-top`, `make fix-signoff`, `make fix-equiv` | the 2.3 layouts, the sign-off command on them, and their proof against the 2.3 RTL |
+| `make fix-views`, `make fix-checks`, `make fix-gates`, `make fix-table` | the 2.3 hand-off views into build/fix/views, the project's checks of its hierarchy with the +25 ps setup floor, the clock gate check alone, and the power record |
+| `make bench-fix`, `make bench-fix-2.2` | the 2.3 benches on the 2.3 RTL, and the runs that hold the 2.3 tests on the 2.2 RTL, which fails unless each of them fails there |
+| `make signoff-2.2` | release 2.2 as released: the 2.0 layouts, both 2.2 levels, their proof against the 2.1 RTL, the sign-off command on `tdec_chan_lp` and `tdec_top_lp`, views and checks; its pictures, spare tables and power record go to build/earlier/2.2 |
 | `make signoff-2.1` | release 2.1 as released: the grade's layouts, the metal-only ECO, the sign-off command on `tdec_chan_metal` and `tdec_top_metal`, views and checks; its pictures and spare tables go to build/earlier/2.1 |
-| `make power-chan power-top`, `make power-signoff` | the 2.2 layouts, and the sign-off command on them |
+| `make power-chan power-top`, `make power-signoff` | the 2.2 layouts, and the sign-off command on them (`make signoff-2.2` runs them in order) |
 | `make power-views`, `make power-checks`, `make power-gates` | the 2.2 hand-off views into build/power/views, the project's checks of its hierarchy with the +25 ps setup floor, and the clock gate check alone |
 | `make power-equiv`, `make bench-power`, `make power-table` | the 2.2 netlists against the 2.1 RTL, the 2.2 benches in the simulator, and the power record from the sign-off runs |
 | `make signoff-2.0` | release 2.0 as released: the release 1.2 layouts, the grade's layouts, the sign-off command on `tdec_chan_1g` and `tdec_top_1g`, the grade's views and checks; its pictures and spare tables go to build/earlier/2.0 |
