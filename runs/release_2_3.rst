@@ -60,7 +60,10 @@ their figures to ``runs/signoff.csv`` (``--record``).
    SIGNOFF PASS tdec_chan_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 ``signoff run --release`` passed on the partition with 30 checks, the record
-included. Its run on the top had not ended at this commit.
+included. Its run on the top began once the top's sign-off had ended and
+passed every check that it reached, the last being mutants (4,447 s). It was
+stopped while its DRC ran, to land the work within the session, so the top's
+``--release`` check is not a pass and has to be run again.
 
 The project's checks
 --------------------

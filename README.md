@@ -23,19 +23,21 @@ layouts are [runs/top_layout.png](runs/top_layout.png) and
 [runs/chan_layout.png](runs/chan_layout.png).
 
 **Status: release 2.3 passes the sign-off command at both levels but misses one
-of the project's own checks, so it is not signed off; releases 2.2, 2.1, 2.0
-and 1.2 are signed off.** Release 2.3: one `make signoff` from a clean
-checkout of commit 44e79c8 ended in SIGNOFF PASS for `tdec_chan_fix` (29
-passed) and `tdec_top_fix` (30 passed), and `signoff run --release` passed on
-the partition (30 passed); its run on the top had not ended at this commit. Every check of `make fix-checks` and the clock
-gate check passed but one: flat setup at SS is +21.2 ps against the project's
-25 ps floor, on `scan_en` into the scan enable pins of the partition farthest
-from the pin, under their 1.0 ns max delay. The path meets its bound, and the
-miss stands in `signoff/pending` with its cause
-([runs/release_2_3.rst](runs/release_2_3.rst)). The routed layouts of 2.3,
-with the clock gates marked, are
-[runs/fix_chan_layout.png](runs/fix_chan_layout.png) and
-[runs/fix_top_layout.png](runs/fix_top_layout.png). Release 2.2: one
+of the project's own checks, so it is not signed off; releases 2.2, 2.1, 2.0 and
+1.2 are signed off.** Release 2.3: one `make signoff` from a clean checkout of
+commit 44e79c8 ended in SIGNOFF PASS for `tdec_chan_fix` (29 passed) and
+`tdec_top_fix` (30 passed), and `signoff run --release` passed on the partition
+(30 passed). Its run on the top passed every check that it reached, gate
+simulation and mutants included, and was stopped before its DRC and record
+checks ended, so it is not a pass. Every check of `make fix-checks` and the
+clock gate check passed but one: flat setup at SS is +21.2 ps against the
+project's 25 ps floor, on `scan_en` into the scan enable pins of the partition
+farthest from the pin, under their 1.0 ns max delay. The path meets its bound,
+and the miss stands in `signoff/pending` with its cause
+([runs/release_2_3.rst](runs/release_2_3.rst)). The routed layouts of 2.3, with
+the clock gates marked, are [runs/fix_chan_layout.png](runs/fix_chan_layout.png)
+and [runs/fix_top_layout.png](runs/fix_top_layout.png).
+Release 2.2: one
 `make signoff` from a clean checkout of commit a78c709 ended in SIGNOFF PASS
 for `tdec_chan_lp` and `tdec_top_lp`, with every check of `make power-checks`
 and the clock gate check passing, and with logic power of 5.07 mW per
