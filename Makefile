@@ -20,6 +20,7 @@ include grade/grade.mk
 include metal/metal.mk
 include power/power.mk
 include fix/fix.mk
+include mend/mend.mk
 include tools/reach.mk
 
 SIGNOFF_OUT := build/signoff

@@ -49,7 +49,8 @@ Top-level ports
    * - ``reg_ack``
      - out
      - cfg_clk
-     - Acknowledge.
+     - Acknowledge. Rises once for each request and stays high until
+       ``reg_req`` falls.
    * - ``reg_rdata[31:0]``
      - out
      - cfg_clk
@@ -415,8 +416,8 @@ afterwards as 1.
      - VERSION
      - RO
      - bits 31:16 = 1, bits 7:4 = layout revision (0 up to release 2.0, 1
-       in release 2.1, 2 in release 2.2, 3 in release 2.3), bits 3:0 =
-       ENGINES
+       in release 2.1, 2 in release 2.2, 3 in release 2.3, 4 in release
+       2.4), bits 3:0 = ENGINES
    * - 0x008
      - AXI_ERR_COUNT
      - RW
@@ -575,8 +576,9 @@ Requests that meet
        An access that the core domain has taken when its reset starts may
        instead complete before the reset. A read then returns the register's
        value, and the reset clears what a write set, except that a committed
-       context word is kept. If ``reg_req`` is still high when the core
-       domain leaves reset, such an access is performed once more.
+       context word is kept. An access that the core domain completed before
+       its reset is not performed again, and each request is acknowledged
+       once, however long the master holds ``reg_req``.
    * - Register access during a cfg reset
      - the master keeps ``reg_req`` low; a request that has reached the core
        domain completes there, and its acknowledge is lost; a new request is
