@@ -40,6 +40,8 @@ grade-sdc-check:
 	  || { echo "$(GRADE_CHAN_SDC) differs from its generator's output"; exit 1; }
 	@python3 constraints/grade_sdc.py top constraints/tdec_top.func.sdc - | cmp -s - $(GRADE_TOP_SDC) \
 	  || { echo "$(GRADE_TOP_SDC) differs from its generator's output"; exit 1; }
+	@python3 constraints/grade_sdc.py chan_mend constraints/tdec_chan.func.sdc - | cmp -s - constraints/tdec_chan_mend.func.sdc \
+	  || { echo "constraints/tdec_chan_mend.func.sdc differs from its generator's output"; exit 1; }
 	@echo "the grade's constraints equal their generator's output"
 
 # Partition flow words: the grade's build folder, sources and constraints

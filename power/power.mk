@@ -17,6 +17,11 @@ POWER_SPARES   := doc
 POWER_PICTURES := runs/power
 POWER_TABLE    := runs/power
 
+# Functional constraints and layout settings of the partition, which a later release may give a
+# budget of its own
+POWER_CHAN_SDC    := $(GRADE_CHAN_SDC)
+POWER_CHAN_CONFIG := flow/chan/config_lp.mk
+
 power_chan_sources = $(sort $(wildcard $(POWER_SRC)/rtl/common/*.sv)) $(sort $(wildcard $(POWER_SRC)/rtl/chan/*.sv))
 power_top_sources  = $(power_chan_sources) $(sort $(wildcard $(POWER_SRC)/rtl/top/*.sv))
 
@@ -40,10 +45,11 @@ $(POWER_BUILD)/src.done: $(POWER_BUILD)/src.key
 
 # Partition: the grade's flow on the 2.2 sources, in a build folder of its own
 POWER_CHAN_BUILD := $(POWER_BUILD)/chan_flow
-POWER_CHAN_WORDS = CHAN_BUILD=$(POWER_CHAN_BUILD) CHAN_SDC=$(GRADE_CHAN_SDC) CHAN_CONFIG=flow/chan/config_lp.mk \
+POWER_CHAN_WORDS = CHAN_BUILD=$(POWER_CHAN_BUILD) CHAN_SDC=$(POWER_CHAN_SDC) CHAN_CONFIG=$(POWER_CHAN_CONFIG) \
   CHAN_SOURCES="$(power_chan_sources)" CHAN_THREADS=$(POWER_THREADS) CHAN_GATE_SIZES="$(POWER_CHAN_GATES)" \
-  CHAN_LAYOUT_HOOKS="$(CHAN_LAYOUT_HOOKS) flow/chan/config_1g.mk flow/chan/config_lp.mk" \
-  CHAN_PLACE_HOOKS="$(CHAN_PLACE_HOOKS) flow/chan/config_1g.mk flow/chan/config_lp.mk flow/spares.tcl"
+  CHAN_LAYOUT_HOOKS="$(CHAN_LAYOUT_HOOKS) flow/chan/config_1g.mk flow/chan/config_lp.mk $(power_chan_config)" \
+  CHAN_PLACE_HOOKS="$(CHAN_PLACE_HOOKS) flow/chan/config_1g.mk flow/chan/config_lp.mk $(power_chan_config) flow/spares.tcl"
+power_chan_config = $(filter-out flow/chan/config_lp.mk,$(POWER_CHAN_CONFIG))
 POWER_CHAN_GATES :=
 
 power-chan-place: $(POWER_BUILD)/src.done
@@ -142,7 +148,7 @@ $(POWER_EQUIV)/top.done: $(POWER_EQUIV)/top.key
 # Hand-off views and the project's checks of the 2.2 hierarchy, with the recovery's setup floor
 POWER_SETUP_FLOOR_PS := 25
 POWER_VIEW_WORDS = $(POWER_CHAN_WORDS) $(POWER_TOP_WORDS) VIEWS=$(POWER_BUILD)/views CHAN_VIEWS=$(POWER_CHAN_BUILD)/views \
-  VIEWS_CHAN_SDCS="func:$(GRADE_CHAN_SDC) shift:constraints/tdec_chan.shift.sdc" \
+  VIEWS_CHAN_SDCS="func:$(POWER_CHAN_SDC) shift:constraints/tdec_chan.shift.sdc" \
   VIEWS_TOP_SDCS="func:$(GRADE_TOP_SDC) shift:constraints/tdec_top.shift.sdc"
 POWER_CHECK_WORDS = $(POWER_VIEW_WORDS) CHECKS_BUILD=$(POWER_BUILD)/checks SHIFT_PROOF_BUILD=$(POWER_BUILD)/shift_proof \
   CHAN_FINAL_DEF=$(POWER_CHAN_BUILD)/final/tdec_chan.def TOP_FINAL_DEF=$(POWER_TOP_BUILD)/final/tdec_top.def \
@@ -152,7 +158,7 @@ POWER_CHECK_WORDS = $(POWER_VIEW_WORDS) CHECKS_BUILD=$(POWER_BUILD)/checks SHIFT
   CHECKS_CHAN_CHAINS=$(POWER_CHAN_BUILD)/reports/asap7/tdec_chan/base/scan_chains.txt \
   CHECKS_TOP_CHAINS=$(POWER_TOP_BUILD)/reports/asap7/tdec_top/base/scan_chains.txt \
   CHECKS_SIGNOFF_TOP=$(SIGNOFF_OUT)/$(POWER_TOP) CHECKS_SIGNOFF_CHAN=$(SIGNOFF_OUT)/$(POWER_CHAN) \
-  CHECKS_RTL_ROOT=$(POWER_SRC) CHECKS_CHAN_FUNC_SDC=$(GRADE_CHAN_SDC) CHECKS_TOP_FUNC_SDC=$(GRADE_TOP_SDC) \
+  CHECKS_RTL_ROOT=$(POWER_SRC) CHECKS_CHAN_FUNC_SDC=$(POWER_CHAN_SDC) CHECKS_TOP_FUNC_SDC=$(GRADE_TOP_SDC) \
   CHECKS_SETUP_FLOOR_PS=$(POWER_SETUP_FLOOR_PS) UTIL_TARGET=none
 
 .PHONY: power-views power-checks power-signoff power-clock power-gates power-gates-bad power-table power-picture
