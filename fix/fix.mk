@@ -6,8 +6,9 @@
 FIX_BUILD   := build/fix
 FIX_SRC     := $(FIX_BUILD)/src
 FIX_PATCHES := fix/rtl.patch fix/tests.patch
+FIX_PICTURES := runs/fix
 FIX_WORDS    = POWER_BUILD=$(FIX_BUILD) POWER_PATCHES="$(POWER_PATCHES) $(FIX_PATCHES)" POWER_RELEASE=2.3 \
-  POWER_CHAN=tdec_chan_fix POWER_TOP=tdec_top_fix POWER_PICTURES=runs/fix
+  POWER_CHAN=tdec_chan_fix POWER_TOP=tdec_top_fix POWER_PICTURES=$(FIX_PICTURES)
 
 FIX_STEPS := src chan-place chan-flow chan top-place top clock views checks signoff gates gates-bad spares picture table \
   early-chan early-top
