@@ -725,3 +725,27 @@ release 2.2. The interface states the repaired behaviour.
   register's value.
 
 VERSION bits 7:4 read 3 in release 2.3 (VERSION 0x0001_0032).
+
+
+Release 2.4: register port and scan enable budget
+-------------------------------------------------
+
+Release 2.4 is release 2.3 with the register port's handshake repaired across
+a core reset, laid out anew with the flows, floorplan and clock gate trees of
+release 2.2 in the outline, pins and pin order of release 2.0. The interface
+states the repaired behaviour.
+
+- The port passes a request to the core until the core acknowledges it, then
+  withdraws it and holds ``reg_ack`` until ``reg_req`` falls. A new request
+  goes to the core only after ``reg_ack`` has fallen and the core has dropped
+  its acknowledge.
+- A core reset keeps the core's acknowledge while the port's request is still
+  up, and the request's synchronizer is left out of that reset. An access that
+  the core completed before the reset is therefore not taken again as a new
+  one after it.
+- The partition's functional constraints keep 600 ps of the 1.0 ns bound of
+  ``scan_en`` for the partition and leave 400 ps to the top, whose repeated
+  branch reached the farthest partition pin in 325 ps in release 2.3. Every
+  stage of the partition's flow reads them.
+
+VERSION bits 7:4 read 4 in release 2.4 (VERSION 0x0001_0042).
