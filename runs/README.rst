@@ -630,8 +630,78 @@ dash means the stage did not produce the figure.
      - \-
      - 0
      - 6,138
+   * - mend-dev-chan-1
+     - work tree
+     - tdec_chan_mend
+     - partition flow with the 2.4 constraints read at placement only: -108.8 ps on scan_en at SS
+     - -0.109
+     - 0
+     - +0.038
+     - \-
+     - \-
+     - \-
+   * - mend-dev-chan
+     - work tree
+     - tdec_chan_mend
+     - development build: SIGNOFF PASS
+     - +0.063
+     - 0
+     - +0.010
+     - \-
+     - 0
+     - 6,006
+   * - mend-dev-top
+     - work tree
+     - tdec_top_mend
+     - development build: SIGNOFF PASS; make mend-checks pass
+     - +0.059
+     - 0
+     - +0.010
+     - \-
+     - 0
+     - 7,086
+   * - release-2.4-chan
+     - ac820d1
+     - tdec_chan_mend
+     - clean make signoff: SIGNOFF PASS
+     - +0.063
+     - 0
+     - +0.010
+     - \-
+     - 0
+     - 6,006
+   * - release-2.4-top
+     - ac820d1
+     - tdec_top_mend
+     - clean make signoff: FAIL routing (a rule step killed for lack of memory); run again alone: SIGNOFF PASS; make mend-checks pass
+     - +0.059
+     - 0
+     - +0.010
+     - \-
+     - 0
+     - 7,086
+   * - release-2.4-chan-bars
+     - ac820d1
+     - tdec_chan_mend
+     - signoff --release on the clean run: SIGNOFF PASS
+     - +0.063
+     - 0
+     - +0.010
+     - \-
+     - 0
+     - 6,006
+   * - release-2.4-top-bars
+     - ac820d1
+     - tdec_top_mend
+     - signoff --release on the clean run: SIGNOFF PASS
+     - +0.059
+     - 0
+     - +0.010
+     - \-
+     - 0
+     - 7,086
 
-The 2.3 runs are recorded in `repair_2_3.rst <repair_2_3.rst>`_ and `release_2_3.rst <release_2_3.rst>`_, and its mutant survivors in `mutants_2_3.rst <mutants_2_3.rst>`_. The 2.2 runs are recorded in `power_recovery.rst <power_recovery.rst>`_. The trial is recorded in `trial.rst <trial.rst>`_. The top's routed runs are recorded in
+The 2.4 runs are recorded in `repair_2_4.rst <repair_2_4.rst>`_ and `release_2_4.rst <release_2_4.rst>`_. The 2.3 runs are recorded in `repair_2_3.rst <repair_2_3.rst>`_ and `release_2_3.rst <release_2_3.rst>`_, and its mutant survivors in `mutants_2_3.rst <mutants_2_3.rst>`_. The 2.2 runs are recorded in `power_recovery.rst <power_recovery.rst>`_. The trial is recorded in `trial.rst <trial.rst>`_. The top's routed runs are recorded in
 `top_first_route.rst <top_first_route.rst>`_, `top_clock_eco.rst <top_clock_eco.rst>`_ and
 `top_signoff.rst <top_signoff.rst>`_. The channel's routed runs are
 recorded in `chan_signoff_1.rst <chan_signoff_1.rst>`_, `chan_signoff_2.rst

@@ -76,6 +76,22 @@ tdec_chan_lp,setup_slack_ns,0.051245
 tdec_chan_lp,synth_cells,28047
 tdec_chan_lp,timed_endpoints,40922
 tdec_chan_lp,wire_length_um,379926
+tdec_chan_mend,bench_stream_switch_cycles,12
+tdec_chan_mend,bench_symbol_interval_cycles,2
+tdec_chan_mend,cell_area_um2,6006.19
+tdec_chan_mend,core_area_um2,25643.9
+tdec_chan_mend,die_area_um2,26340.3
+tdec_chan_mend,excepted_endpoints,19047
+tdec_chan_mend,exceptions,20
+tdec_chan_mend,hold_slack_ns,0.010019
+tdec_chan_mend,logic_power_mw,5.1494
+tdec_chan_mend,max_delays_ns,1.6
+tdec_chan_mend,period_ns,1
+tdec_chan_mend,power_mw,62.8954
+tdec_chan_mend,setup_slack_ns,0.062818
+tdec_chan_mend,synth_cells,28489
+tdec_chan_mend,timed_endpoints,41332
+tdec_chan_mend,wire_length_um,382734
 tdec_chan_metal,bench_stream_switch_cycles,12
 tdec_chan_metal,bench_symbol_interval_cycles,2
 tdec_chan_metal,cell_area_um2,6026.89
@@ -173,6 +189,23 @@ tdec_top_lp,setup_slack_ns,0.065602
 tdec_top_lp,synth_cells,37304
 tdec_top_lp,timed_endpoints,51166
 tdec_top_lp,wire_length_um,392758
+tdec_top_mend,bench_cycles,29075
+tdec_top_mend,bench_stream_switch_cycles,12
+tdec_top_mend,bench_symbol_interval_cycles,2
+tdec_top_mend,cell_area_um2,7086.07
+tdec_top_mend,core_area_um2,107207
+tdec_top_mend,die_area_um2,195473
+tdec_top_mend,excepted_endpoints,20286
+tdec_top_mend,exceptions,23
+tdec_top_mend,hold_slack_ns,0.010267
+tdec_top_mend,logic_power_mw,6.57061
+tdec_top_mend,max_delays_ns,1
+tdec_top_mend,period_ns,1
+tdec_top_mend,power_mw,283.431
+tdec_top_mend,setup_slack_ns,0.059355
+tdec_top_mend,synth_cells,37582
+tdec_top_mend,timed_endpoints,51166
+tdec_top_mend,wire_length_um,381857
 tdec_top_metal,bench_cycles,29074
 tdec_top_metal,bench_stream_switch_cycles,12
 tdec_top_metal,bench_symbol_interval_cycles,2

@@ -8,8 +8,9 @@ the frame store over AXI4. It is built in ASAP7 as four hardened channel
 partitions (`tdec_chan`) under an L-shaped top (`tdec_top`), in two speed
 grades with the same outline and pins: 850 MHz (release 1.2) and 1.0 GHz
 (release 2.0). Release 2.1 is a metal-only revision of the 1.0 GHz grade,
-release 2.2 its power recovery, and release 2.3 repairs four faults of the 2.2
-RTL.
+release 2.2 its power recovery, release 2.3 repairs four faults of the 2.2
+RTL, and release 2.4 repairs the register port's handshake across a core reset
+and meets the flat setup floor that 2.3 missed.
 
 ![tdec_top of the 1.0 GHz grade, routed](runs/grade_top_layout.png)
 
@@ -22,21 +23,29 @@ and [runs/metal_top_layout.png](runs/metal_top_layout.png), and the 850 MHz
 layouts are [runs/top_layout.png](runs/top_layout.png) and
 [runs/chan_layout.png](runs/chan_layout.png).
 
-**Status: release 2.3 passes the sign-off command at both levels but misses one
-of the project's own checks, so it is not signed off; releases 2.2, 2.1, 2.0 and
-1.2 are signed off.** Release 2.3: one `make signoff` from a clean checkout of
-commit 44e79c8 ended in SIGNOFF PASS for `tdec_chan_fix` (29 passed) and
-`tdec_top_fix` (30 passed), and `signoff run --release` passed on the partition
-(30 passed). Its run on the top passed every check that it reached, gate
-simulation and mutants included, and was stopped before its DRC and record
-checks ended, so it is not a pass. Every check of `make fix-checks` and the
-clock gate check passed but one: flat setup at SS is +21.2 ps against the
-project's 25 ps floor, on `scan_en` into the scan enable pins of the partition
-farthest from the pin, under their 1.0 ns max delay. The path meets its bound,
-and the miss stands in `signoff/pending` with its cause
-([runs/release_2_3.rst](runs/release_2_3.rst)). The routed layouts of 2.3, with
-the clock gates marked, are [runs/fix_chan_layout.png](runs/fix_chan_layout.png)
-and [runs/fix_top_layout.png](runs/fix_top_layout.png).
+**Status: release 2.4 is signed off, and so are releases 2.2, 2.1, 2.0 and 1.2;
+release 2.3 passed the sign-off command at both levels but missed one of the
+project's own checks, so it is not signed off.** Release 2.4: `make signoff`
+from a clean checkout of commit ac820d1 ended in SIGNOFF PASS for
+`tdec_chan_mend` (29 passed) and stopped at `tdec_top_mend`, whose routing
+check could not run: one of its rule steps was killed for lack of memory
+beside three other runs, so that sign-off failed. The top's sign-off was run
+again alone in the same checkout and passed (30 passed), and the remaining steps
+of `make signoff` were then run by their own targets, with every check of
+`make mend-checks` and the clock gate check passing, flat setup at SS +43.1 ps
+against the 25 ps floor among them. `signoff run --release` passed on both
+levels of that checkout (`tdec_chan_mend` 30 passed, `tdec_top_mend` 31
+passed, records included) ([runs/release_2_4.rst](runs/release_2_4.rst)). CI
+(`.ci/run` with an empty `HOME`) passed on a clean clone of ac820d1 in 1,923 s. The routed layouts of 2.4, with
+the clock gates marked, are [runs/mend_chan_layout.png](runs/mend_chan_layout.png)
+and [runs/mend_top_layout.png](runs/mend_top_layout.png). Release 2.3: one
+`make signoff` from a clean checkout of commit 44e79c8 ended in SIGNOFF PASS
+for `tdec_chan_fix` and `tdec_top_fix`, and `signoff run --release` passed on
+the partition; its run on the top was stopped before its DRC and record checks
+ended, and `make fix-checks` missed the flat setup floor (+21.2 ps), so 2.3 is
+not signed off ([runs/release_2_3.rst](runs/release_2_3.rst)). Its layouts are
+[runs/fix_chan_layout.png](runs/fix_chan_layout.png) and
+[runs/fix_top_layout.png](runs/fix_top_layout.png).
 Release 2.2: one
 `make signoff` from a clean checkout of commit a78c709 ended in SIGNOFF PASS
 for `tdec_chan_lp` and `tdec_top_lp`, with every check of `make power-checks`
@@ -67,12 +76,116 @@ Release 1.1 was commit 6d09510 and release 1.0 commit ab72ed0. The RTL in
 `rtl/` is frozen at commit 7f375c4 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst));
 release 1.2 changes it by the patch in `eco/`, the 1.0 GHz grade by that patch
 and the one in `grade/`, release 2.1 by those and the one in `metal/`, release
-2.2 by those and the one in `power/`, and release 2.3 by those and the one in
-`fix/`. The 2.3 layout does not use the metal-only ECO of 2.1 (`metal/metal.mk`,
-`flow/metal/`) or the ECO of 1.2 (`eco/eco.mk`, the partition's ECO scripts in
-`flow/chan/`). They stay in the tree for `make signoff-2.1` and
-`make signoff-1.2`, outside CI, and last ran at commit a7f7d46 (2.1) and
-08a8e61 (1.2 and 2.0).
+2.2 by those and the one in `power/`, release 2.3 by those and the one in
+`fix/`, and release 2.4 by those and the one in `mend/`. The 2.4 layout does
+not use the metal-only ECO of 2.1 (`metal/metal.mk`, `flow/metal/`) or the ECO
+of 1.2 (`eco/eco.mk`, the partition's ECO scripts in `flow/chan/`). They stay
+in the tree for `make signoff-2.1` and `make signoff-1.2`, outside CI, and last
+ran at commit a7f7d46 (2.1) and 08a8e61 (1.2 and 2.0). `make signoff-2.3`
+keeps release 2.3, whose release run was of commit 44e79c8; it has not been run
+again with the 2.4 scripts, which change it only by taking its picture name
+as a make variable.
+
+## Release 2.4: register port handshake and scan enable budget
+
+Release 2.4 is release 2.3 with the register port's four-phase handshake
+repaired across a core reset, laid out anew with the 2.2 flows, floorplan and
+clock gate trees in the outline, pins and pin order of release 2.0, and with a
+budget for `scan_en` in the partition's constraints. The specification's
+*Release 2.4: register port and scan enable budget* section lists the changes,
+the interface states the repaired behaviour, and
+[runs/repair_2_4.rst](runs/repair_2_4.rst) records the development build.
+
+- A master that held `reg_req` after the acknowledge of an access met by a core
+  reset saw `reg_ack` fall under its request, the access was performed again
+  after the reset, and the next request could take that second acknowledge
+  and its data. The port now withdraws its request to the core once the core
+  acknowledges it and holds `reg_ack` until `reg_req` falls, and the core
+  keeps its acknowledge through a core reset while the request is up.
+- Release 2.3 had tried that front end and dropped it, because the sign-off
+  command's gate simulation failed the top's synthesized netlist with it. The
+  cause was the bench: its register driver raised requests on the rising edge
+  of `cfg_clk`, which in a zero-delay netlist races the port's flops behind the
+  clock mux cell. The driver now raises them on the falling edge. With that
+  one change the failing netlist passes `regmap`, `workload` and
+  `core_reset,reset_read` in the same simulation, and the 2.4 netlists pass
+  the command's gate simulation 24 of 24.
+- The partition keeps 600 ps of the 1.0 ns bound of `scan_en` and leaves
+  400 ps to the top. Its buffering of the net now takes 356.5 ps (604 ps in
+  2.3), and flat setup at SS is +43.1 ps against the project's 25 ps floor.
+  `make grade-sdc-check` holds these constraints equal to their generator's
+  output.
+- VERSION bits 7:4 read 4 (VERSION 0x0001_0042).
+- Tests: `mend/tests.patch` adds `reset_handshake` (a slow master across a
+  core reset) and a handshake monitor to the top bench, in an existing run.
+  That run fails on the 2.3 RTL (`make bench-mend-2.3`, in CI) and both
+  benches pass on 2.4 (`make bench-mend`). The driver raises requests on the
+  falling edge, and the contention test plays its case twice, the second time
+  with the slave's hold-offs at another phase.
+- Equivalence: the partition's placed netlist and the top's synthesized
+  netlist, with the partitions as black boxes, are proved against the 2.4 RTL
+  (`make mend-equiv`): EQUIVALENT at both levels.
+
+Figures of 2.4 come from the release run of commit ac820d1
+([runs/release_2_4.rst](runs/release_2_4.rst), power by unit in
+[runs/power_2_4.rst](runs/power_2_4.rst)), those of 2.3 from the release run
+of commit 44e79c8. Power is the sign-off command's estimate.
+
+| Figure | 2.3 (44e79c8) | 2.4 (ac820d1) |
+|---|---|---|
+| Partition setup / hold, sign-off | +56.6 / +16.8 ps | +62.8 / +10.0 ps |
+| Top setup / hold, sign-off | +68.1 / +9.8 ps | +59.4 / +10.3 ps |
+| Flat func setup at SS / hold at FF | +21.2 / +9.8 ps (floor 25 ps missed) | +43.1 / +10.3 ps |
+| Flat shift hold at SS / FF | +22.1 / +8.9 ps | +26.9 / +8.3 ps |
+| `scan_en` inside the partition, worst pin at SS | 604 ps | 356.5 ps |
+| core_clk insertion / skew at SS | 539.1 / 97.3 ps | 524.4 / 97.8 ps |
+| Partition logic power (goal at most 6.2 mW) | 5.13 mW | 5.15 mW |
+| Top logic power (goal at most 11.0 mW) | 7.02 mW | 6.57 mW |
+| Block power at the workload | 283.8 mW | 283.4 mW |
+| Cells placed, partition / top | 40,134 / 46,893 | 38,971 / 45,855 |
+| Cell area, partition / top | 6,137.7 / 7,203.1 um2 | 6,006.2 / 7,086.1 um2 |
+| SLVT, partition / top | 5.4 / 4.8% | 5.7 / 4.0% |
+| Drop, partition / top / both | 0.52 / 1.14 / 1.66% | 0.53 / 1.14 / 1.67% |
+| Mutants caught, partition / top | 28 and 14 / 27 and 19 | 28 and 14 / 26 and 19 |
+| Coverage, lines / branches | 100 / 99.8%, 100 / 99.6% | 100 / 99.8%, 100 / 99.6% |
+
+Open for release 2.4, with their reasons:
+
+- `make signoff` of commit ac820d1 did not run to its end in one go. A rule
+  step of the top's routing check was killed for lack of memory while three
+  other runs shared the machine, so that sign-off failed; it passed when run
+  again alone, and the steps after it were run by their own targets in the
+  same checkout.
+- One mutant of the top's draw that the 2.3 benches caught survives:
+  `u_xbar.g_chan[3].u_slice.in_ready` stuck at 1, which loses a word when
+  channel 3's crossbar slice is full. The contention test now plays its case
+  twice with the slave's hold-offs at two phases, which catches it at seeds 2
+  to 8 in the command's simulator and 1 to 8 in the project's, but not at the
+  run's seed 1 in the command's simulator. The catch depends on where the
+  hold-offs fall ([runs/repair_2_4.rst](runs/repair_2_4.rst)). The top's draw
+  passes at 26 of 30 against its bar of 85 %.
+- On 2.4 every write of `reset_handshake` is acknowledged before the core
+  reset ends, so the test does not reach an acknowledge after the reset, for
+  which either value of the register is allowed.
+- The top's runs took 37.9 s together in the command's simulator in the
+  top's `--release` run, within the 40 s that its guide asks for, and 61 s in
+  the development build beside other jobs. The contention run now plays its
+  case twice.
+- `core_rst_n`, `rx_rst_n` and `scan_mode` keep their whole 1.0 ns bound in
+  the partition's constraints, with no budget for the top's part. Inside the
+  partition the resets reach their synchronizers within 88 ps and
+  `scan_mode` reaches the `csr_ack` port, under that port's output budget, in
+  240 ps, and their flat paths have at least 158 ps of slack.
+- The routed netlist of 2.3's first attempt passed the gate simulation that
+  failed its synthesized netlist. Its clock reaches the port through the clock
+  tree's buffers, and the order of evaluation that this gave was not traced.
+- core_clk skew across the hierarchy is 97.8 ps against its limit of 100 ps.
+- The interface says that the data left in a released stream's buffer is
+  discarded when the stream's next frame start is accepted, while the RTL
+  empties the buffer as soon as the stream is released. The data is never used
+  either way.
+- Every item listed as open for 2.3 and 2.2 below still holds, except the two
+  that 2.4 repairs.
 
 ## Release 2.3: repairs of the 2.2 RTL
 
@@ -140,17 +253,15 @@ Open for release 2.3, with their reasons:
   their 1.0 ns max delay: 325 ps of the top's buffers to the partition
   farthest from the pin, and 604 ps of the partition's own buffers, which the
   new layout built more slowly than 2.2's (+43.5 ps flat). The partition has
-  no budget for the top's part of `scan_en`. A budget in its constraints and a
-  new layout, or a top ECO that feeds `u_chan3` sooner, each with both
-  sign-offs and the checks again, is the next fix.
+  no budget for the top's part of `scan_en`. Release 2.4 gives it one.
 - A master that holds `reg_req` past the end of a core reset that met its
   access after the acknowledge has that access performed once more, as the
   interface states. A front end that withdrew its request once acknowledged
   avoided that, but the sign-off command's gate simulation failed the top's
   synthesized netlist with it (reads returned the access before), while the
   routed netlist passed, the netlist was proved equal to its RTL and the
-  project's simulator passed it. The cause was not found, and 2.3 keeps the
-  2.2 front end.
+  project's simulator passed it. 2.3 keeps the 2.2 front end. Release 2.4
+  found the cause in the bench's register driver and repairs the port.
 - Eight mutants of the partition survive, as on 2.2: five change no port, and
   three are misses (two one-cycle shifts that the interface leaves open, one
   from a power-up state that the command never starts from). Each is argued
@@ -553,8 +664,12 @@ team's synthesis, layout, simulation and equivalence tools named in
 | Command | What it does |
 |---|---|
 | `make test` | model self-tests, generated cases against their generator, both testbenches in the simulator |
-| `make ci` | what CI runs: the above checks and the 2.1 model's, the 2.3 runs that must fail on the 2.2 RTL, the sign-off command's function checks on both levels of release 2.3 (with coverage and mutants), the 2.3 partition's flow through placement with its floorplan check, equivalence proof and early check, the early check of the 2.3 top on its synthesized netlist, and lock and design of every earlier configuration |
-| `make signoff` | release 2.3: the 2.0 layouts (the reference of its frozen pins and outline), both 2.3 levels from the sources to GDS, their proof against the 2.3 RTL, clock measurement, spare tables and pictures, the sign-off command on `tdec_chan_fix` and `tdec_top_fix` (recording their figures in runs/signoff.csv), the views and checks of the 2.3 hierarchy with the clock gate check, and the power record runs/power_2_3.rst |
+| `make ci` | what CI runs: the above checks and the 2.1 model's, the 2.3 runs that must fail on the 2.2 RTL and the 2.4 run that must fail on the 2.3 RTL, the sign-off command's function checks on both levels of release 2.4 (with coverage and mutants), the 2.4 partition's flow through placement with its floorplan check, equivalence proof and early check, the early check of the 2.4 top on its synthesized netlist, the generated constraints against their generator, and lock and design of every earlier configuration |
+| `make signoff` | release 2.4: the 2.0 layouts (the reference of its frozen pins and outline), both 2.4 levels from the sources to GDS, their proof against the 2.4 RTL, clock measurement, spare tables and pictures, the sign-off command on `tdec_chan_mend` and `tdec_top_mend` (recording their figures in runs/signoff.csv), the views and checks of the 2.4 hierarchy with the clock gate check, and the power record runs/power_2_4.rst |
+| `make mend-chan mend-top`, `make mend-signoff`, `make mend-equiv` | the 2.4 layouts, the sign-off command on them, and their proof against the 2.4 RTL |
+| `make mend-views`, `make mend-checks`, `make mend-gates`, `make mend-table` | the 2.4 hand-off views into build/mend/views, the project's checks of its hierarchy with the +25 ps setup floor, the clock gate check alone, and the power record |
+| `make bench-mend`, `make bench-mend-2.3` | the 2.4 benches on the 2.4 RTL, and the run that holds the 2.4 test on the 2.3 RTL, which fails unless it fails there |
+| `make signoff-2.3` | release 2.3 as released: the 2.0 layouts, both 2.3 levels, their proof against the 2.3 RTL, the sign-off command on `tdec_chan_fix` and `tdec_top_fix`, views and checks; its pictures, spare tables and power record go to build/earlier/2.3 |
 | `make fix-chan fix-top`, `make fix-signoff`, `make fix-equiv` | the 2.3 layouts, the sign-off command on them, and their proof against the 2.3 RTL |
 | `make fix-views`, `make fix-checks`, `make fix-gates`, `make fix-table` | the 2.3 hand-off views into build/fix/views, the project's checks of its hierarchy with the +25 ps setup floor, the clock gate check alone, and the power record |
 | `make bench-fix`, `make bench-fix-2.2` | the 2.3 benches on the 2.3 RTL, and the runs that hold the 2.3 tests on the 2.2 RTL, which fails unless each of them fails there |
