@@ -34,7 +34,7 @@ eco-stamps:
 eco-src: $(ECO_BUILD)/src.done
 
 $(ECO_BUILD)/src.key: eco-stamps
-	$(call chan_stamp,$(ECO_COPIED),$(ECO_PATCHES) eco/design_copy.py $(shell find $(ECO_COPIED) -type f | sort))
+	$(call chan_stamp,$(ECO_COPIED),$(ECO_PATCHES) eco/design_copy.py $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' -not -name '*.pyc' | sort))
 
 $(ECO_BUILD)/src.done: $(ECO_BUILD)/src.key
 	@echo "== patched sources"

@@ -19,8 +19,10 @@ FIX_TARGETS := $(addprefix fix-,$(FIX_STEPS))
 $(FIX_TARGETS): fix-%:
 	$(MAKE) --no-print-directory $(FIX_WORDS) power-$*
 
-# The copy first, once, so that steps run side by side do not write it together
+# The copy first, once, so that steps run side by side do not write it together. The copy's own make
+# rewrites the stamps of the earlier copies, so it runs after the 2.2 copy, never beside it.
 $(filter-out fix-src,$(FIX_TARGETS)): fix-src
+fix-src: power-src
 
 # Both early checks in one make, since two makes side by side would both rewrite the content stamps
 .PHONY: fix-early

@@ -22,6 +22,7 @@ $(MEND_TARGETS): mend-%:
 
 # The copy first, once, so that steps run side by side do not write it together
 $(filter-out mend-src,$(MEND_TARGETS)): mend-src
+mend-src: fix-src
 
 # Both early checks in one make, since two makes side by side would both rewrite the content stamps
 mend-early: mend-src
