@@ -528,7 +528,8 @@ one symbol to the retiring of the next (2 at one symbol every two cycles)
 that it retires from one stream while that stream's payload is available and
 its blocks are accepted, and the largest number of cycles in which it retires
 nothing because of a stream switch. Cycles between MCUs, such as a wait for a
-segment credit or for a frame end, are not counted.
+segment credit or for a frame end, are not counted, nor the cycle that such a
+symbol at a frame's end waits.
 
 Requests that meet
 ------------------

@@ -106,7 +106,9 @@ of the four tables and each code length L, the left-justified limit (the first
 code of length L + 1, shifted to 16 bits) and the value offset, and holds all
 of them in flops, because the table changes at every block's DC and AC symbols.
 
-The decode loop takes exactly two cycles a symbol. In cycle A the 16 leading
+The decode loop takes exactly two cycles a symbol, except that the first symbol
+that finds fewer than 43 bits in the window once the frame's last word has been
+taken waits one cycle more. In cycle A the 16 leading
 bits of the bit window are compared with the limits of the table chosen by the
 table-select register. The first length whose limit exceeds the window gives
 the code length and, with the value offset, the address of the symbol value,
