@@ -700,6 +700,46 @@ dash means the stage did not produce the figure.
      - \-
      - 0
      - 7,086
+   * - release-2.4b-chan
+     - 7104763
+     - tdec_chan_mend
+     - clean make signoff: SIGNOFF PASS
+     - +0.063
+     - 0
+     - +0.010
+     - \-
+     - 0
+     - 6,006
+   * - release-2.4b-top
+     - 7104763
+     - tdec_top_mend
+     - clean make signoff, in one go: SIGNOFF PASS; make mend-checks pass
+     - +0.059
+     - 0
+     - +0.010
+     - \-
+     - 0
+     - 7,086
+   * - release-2.4b-chan-bars
+     - 7104763
+     - tdec_chan_mend
+     - signoff --release on the clean run: SIGNOFF PASS
+     - +0.063
+     - 0
+     - +0.010
+     - \-
+     - 0
+     - 6,006
+   * - release-2.4b-top-bars
+     - 7104763
+     - tdec_top_mend
+     - signoff --release on the clean run: SIGNOFF PASS
+     - +0.059
+     - 0
+     - +0.010
+     - \-
+     - 0
+     - 7,086
 
 The 2.4 runs are recorded in `repair_2_4.rst <repair_2_4.rst>`_ and `release_2_4.rst <release_2_4.rst>`_. The 2.3 runs are recorded in `repair_2_3.rst <repair_2_3.rst>`_ and `release_2_3.rst <release_2_3.rst>`_, and its mutant survivors in `mutants_2_3.rst <mutants_2_3.rst>`_. The 2.2 runs are recorded in `power_recovery.rst <power_recovery.rst>`_. The trial is recorded in `trial.rst <trial.rst>`_. The top's routed runs are recorded in
 `top_first_route.rst <top_first_route.rst>`_, `top_clock_eco.rst <top_clock_eco.rst>`_ and

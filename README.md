@@ -25,19 +25,16 @@ layouts are [runs/top_layout.png](runs/top_layout.png) and
 
 **Status: release 2.4 is signed off, and so are releases 2.2, 2.1, 2.0 and 1.2;
 release 2.3 passed the sign-off command at both levels but missed one of the
-project's own checks, so it is not signed off.** Release 2.4: `make signoff`
-from a clean checkout of commit ac820d1 ended in SIGNOFF PASS for
-`tdec_chan_mend` (29 passed) and stopped at `tdec_top_mend`, whose routing
-check could not run: one of its rule steps was killed for lack of memory
-beside three other runs, so that sign-off failed. The top's sign-off was run
-again alone in the same checkout and passed (30 passed), and the remaining steps
-of `make signoff` were then run by their own targets, with every check of
-`make mend-checks` and the clock gate check passing, flat setup at SS +43.1 ps
-against the 25 ps floor among them. `signoff run --release` passed on both
-levels of that checkout (`tdec_chan_mend` 30 passed, `tdec_top_mend` 31
-passed, records included) ([runs/release_2_4.rst](runs/release_2_4.rst)). CI
-(`.ci/run` with an empty `HOME`) passed on a clean clone of ac820d1 in 1,923 s. The routed layouts of 2.4, with
-the clock gates marked, are [runs/mend_chan_layout.png](runs/mend_chan_layout.png)
+project's own checks, so it is not signed off.** Release 2.4: one
+`make signoff` from a clean checkout of commit 7104763 ran to its end in
+75 minutes and ended in SIGNOFF PASS for `tdec_chan_mend` (29 passed) and
+`tdec_top_mend` (30 passed), with every check of `make mend-checks` and the
+clock gate check passing, flat setup at SS +43.1 ps against the 25 ps floor
+among them. `signoff run --release` then passed on both levels of that
+checkout (`tdec_chan_mend` 30 passed, `tdec_top_mend` 31 passed, records
+included) ([runs/release_2_4.rst](runs/release_2_4.rst)). CI (`.ci/run` with
+an empty `HOME`) passed on a clean clone of 7104763 in 861 s. The routed
+layouts of 2.4, with the clock gates marked, are [runs/mend_chan_layout.png](runs/mend_chan_layout.png)
 and [runs/mend_top_layout.png](runs/mend_top_layout.png). Release 2.3: one
 `make signoff` from a clean checkout of commit 44e79c8 ended in SIGNOFF PASS
 for `tdec_chan_fix` and `tdec_top_fix`, and `signoff run --release` passed on
@@ -120,18 +117,19 @@ the interface states the repaired behaviour, and
   core reset) and a handshake monitor to the top bench, in an existing run.
   That run fails on the 2.3 RTL (`make bench-mend-2.3`, in CI) and both
   benches pass on 2.4 (`make bench-mend`). The driver raises requests on the
-  falling edge, and the contention test plays its case twice, the second time
-  with the slave's hold-offs at another phase.
+  falling edge. A new case and test, `crowd`, has all four channels write one
+  tile bank together, so that the crossbar's word slices fill up; it runs
+  after `contention` in the same run.
 - Equivalence: the partition's placed netlist and the top's synthesized
   netlist, with the partitions as black boxes, are proved against the 2.4 RTL
   (`make mend-equiv`): EQUIVALENT at both levels.
 
-Figures of 2.4 come from the release run of commit ac820d1
+Figures of 2.4 come from the release run of commit 7104763
 ([runs/release_2_4.rst](runs/release_2_4.rst), power by unit in
 [runs/power_2_4.rst](runs/power_2_4.rst)), those of 2.3 from the release run
 of commit 44e79c8. Power is the sign-off command's estimate.
 
-| Figure | 2.3 (44e79c8) | 2.4 (ac820d1) |
+| Figure | 2.3 (44e79c8) | 2.4 (7104763) |
 |---|---|---|
 | Partition setup / hold, sign-off | +56.6 / +16.8 ps | +62.8 / +10.0 ps |
 | Top setup / hold, sign-off | +68.1 / +9.8 ps | +59.4 / +10.3 ps |
@@ -146,31 +144,17 @@ of commit 44e79c8. Power is the sign-off command's estimate.
 | Cell area, partition / top | 6,137.7 / 7,203.1 um2 | 6,006.2 / 7,086.1 um2 |
 | SLVT, partition / top | 5.4 / 4.8% | 5.7 / 4.0% |
 | Drop, partition / top / both | 0.52 / 1.14 / 1.66% | 0.53 / 1.14 / 1.67% |
-| Mutants caught, partition / top | 28 and 14 / 27 and 19 | 28 and 14 / 26 and 19 |
+| Mutants caught, partition / top | 28 and 14 / 27 and 19 | 28 and 14 / 27 and 19 |
 | Coverage, lines / branches | 100 / 99.8%, 100 / 99.6% | 100 / 99.8%, 100 / 99.6% |
 
 Open for release 2.4, with their reasons:
 
-- `make signoff` of commit ac820d1 did not run to its end in one go. A rule
-  step of the top's routing check was killed for lack of memory while three
-  other runs shared the machine, so that sign-off failed; it passed when run
-  again alone, and the steps after it were run by their own targets in the
-  same checkout.
-- One mutant of the top's draw that the 2.3 benches caught survives:
-  `u_xbar.g_chan[3].u_slice.in_ready` stuck at 1, which loses a word when
-  channel 3's crossbar slice is full. The contention test now plays its case
-  twice with the slave's hold-offs at two phases, which catches it at seeds 2
-  to 8 in the command's simulator and 1 to 8 in the project's, but not at the
-  run's seed 1 in the command's simulator. The catch depends on where the
-  hold-offs fall ([runs/repair_2_4.rst](runs/repair_2_4.rst)). The top's draw
-  passes at 26 of 30 against its bar of 85 %.
 - On 2.4 every write of `reset_handshake` is acknowledged before the core
   reset ends, so the test does not reach an acknowledge after the reset, for
   which either value of the register is allowed.
-- The top's runs took 37.9 s together in the command's simulator in the
-  top's `--release` run, within the 40 s that its guide asks for, and 61 s in
-  the development build beside other jobs. The contention run now plays its
-  case twice.
+- The top's runs took 35.3 s together in the command's simulator in the
+  top's `--release` run, within the 40 s that its guide asks for, with
+  little to spare.
 - `core_rst_n`, `rx_rst_n` and `scan_mode` keep their whole 1.0 ns bound in
   the partition's constraints, with no budget for the top's part. Inside the
   partition the resets reach their synchronizers within 88 ps and
