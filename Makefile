@@ -21,6 +21,7 @@ include metal/metal.mk
 include power/power.mk
 include fix/fix.mk
 include mend/mend.mk
+include retry/retry.mk
 include tools/reach.mk
 
 SIGNOFF_OUT := build/signoff
@@ -77,12 +78,12 @@ early-top: $(TOP_NETLIST)
 
 # Lock and design checks of the earlier releases' configurations, whose RTL is frozen and signed off
 EARLIER_CONFIGS := tdec_chan tdec_top tdec_chan_eco tdec_top_eco tdec_chan_1g tdec_top_1g tdec_chan_metal tdec_top_metal \
-  tdec_chan_lp tdec_top_lp tdec_chan_fix tdec_top_fix
+  tdec_chan_lp tdec_top_lp tdec_chan_fix tdec_top_fix tdec_chan_mend tdec_top_mend
 EARLIER_CHECKS  := $(addprefix ci-earlier-,$(EARLIER_CONFIGS))
 
 .PHONY: $(EARLIER_CHECKS) metal-early-top metal-model-test
 
-$(EARLIER_CHECKS): ci-earlier-%: power-src fix-src
+$(EARLIER_CHECKS): ci-earlier-%: power-src fix-src mend-src
 	signoff run signoff/$*.toml --only lock,design --out $(SIGNOFF_OUT)/ci_$* -j 2
 
 # Function checks of the sign-off command on both levels of release 2.2
@@ -117,30 +118,45 @@ metal-model-test: metal-src
 # Run every stage even after a failed one, and fail at the end
 ci:
 	@status=0; \
-	  $(MAKE) -k model-test cases-check metal-model-test bench-fix-2.2 bench-mend-2.3 || status=1; \
-	  $(MAKE) -k -j 3 --output-sync=target ci-mend-chan ci-mend-top mend-chan-flow || status=1; \
-	  $(MAKE) -k -j 2 --output-sync=target mend-early grade-sdc-check || status=1; \
+	  $(MAKE) -k model-test cases-check metal-model-test bench-fix-2.2 bench-mend-2.3 bench-retry-2.4 || status=1; \
+	  $(MAKE) -k -j 3 --output-sync=target ci-retry-chan ci-retry-top retry-chan-flow || status=1; \
+	  $(MAKE) -k -j 2 --output-sync=target retry-early grade-sdc-check || status=1; \
 	  $(MAKE) -k -j 6 --output-sync=target $(EARLIER_CHECKS) || status=1; \
 	  exit $$status
 
-# Release 2.4: the 2.0 layouts, whose ports, pins and outline its sign-off compares, then both levels
-# of the 2.4 RTL to GDS on the flows of 2.2, their proof against the 2.4 RTL, their clocks measured,
-# the sign-off command on both, the project's views and checks of the 2.4 hierarchy with the clock
+# Release 2.5: the 2.0 layouts, whose ports, pins and outline its sign-off compares, then both levels
+# of the 2.5 RTL to GDS on the flows of 2.2, their proof against the 2.5 RTL, their clocks measured,
+# the sign-off command on both, the project's views and checks of the 2.5 hierarchy with the clock
 # gate check, and the power record. Only this target writes committed files (spare tables,
 # pictures, power record).
-.PHONY: signoff signoff-2.3 signoff-2.2 signoff-2.1 signoff-2.0 signoff-1.2
+.PHONY: signoff signoff-2.4 signoff-2.3 signoff-2.2 signoff-2.1 signoff-2.0 signoff-1.2
 signoff:
 	$(MAKE) --no-print-directory grade-top
-	$(MAKE) --no-print-directory mend-top
-	$(MAKE) --no-print-directory mend-equiv
-	$(MAKE) --no-print-directory mend-clock mend-spares mend-picture
-	$(MAKE) --no-print-directory mend-signoff
-	$(MAKE) --no-print-directory mend-views
-	$(MAKE) --no-print-directory mend-checks
-	$(MAKE) --no-print-directory mend-table
+	$(MAKE) --no-print-directory retry-top
+	$(MAKE) --no-print-directory retry-equiv
+	$(MAKE) --no-print-directory retry-clock retry-spares retry-picture
+	$(MAKE) --no-print-directory retry-signoff
+	$(MAKE) --no-print-directory retry-views
+	$(MAKE) --no-print-directory retry-checks
+	$(MAKE) --no-print-directory retry-table
 
 # Pictures and spare tables of the earlier releases, written under build/
 EARLIER := build/earlier
+
+# Release 2.4: the 2.0 layouts, both levels of the 2.4 RTL to GDS, their proof against the 2.4 RTL,
+# the sign-off command on both, and the project's views and checks of the 2.4 hierarchy
+EARLIER_MEND = POWER_SPARES=$(EARLIER)/2.4 MEND_PICTURES=$(EARLIER)/2.4/mend POWER_TABLE=$(EARLIER)/2.4/power
+
+signoff-2.4:
+	$(MAKE) --no-print-directory grade-top
+	$(MAKE) --no-print-directory mend-top
+	$(MAKE) --no-print-directory mend-equiv
+	@mkdir -p $(EARLIER)/2.4
+	$(MAKE) --no-print-directory $(EARLIER_MEND) mend-clock mend-spares mend-picture
+	$(MAKE) --no-print-directory mend-signoff
+	$(MAKE) --no-print-directory mend-views
+	$(MAKE) --no-print-directory mend-checks
+	$(MAKE) --no-print-directory $(EARLIER_MEND) mend-table
 
 # Release 2.3: the 2.0 layouts, both levels of the 2.3 RTL to GDS, their proof against the 2.3 RTL,
 # the sign-off command on both, and the project's views and checks of the 2.3 hierarchy

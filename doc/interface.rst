@@ -190,6 +190,17 @@ then falls for at least one cycle. A read returns ``csr_rdata`` in the cycle of
 ``csr_ack``. The channel may take any number of cycles, because a context
 access waits for a cycle that the decode loop leaves free.
 
+A read with bit 0 of ``csr_wdata`` set is a probe, and other reads carry
+``csr_wdata`` 0. A probe returns in bit 0 of ``csr_rdata`` whether the channel
+has performed the last write that it took, and changes nothing. The channel
+performs a register write when it takes it, a commit when it writes the
+context word and a load when the staging register takes the word. It keeps the
+answer through a core reset, and clears it when ``csr_req`` falls after a
+``csr_ack`` outside reset and when it takes an access that is not a probe.
+After a core reset that cut a write the top had forwarded, the top probes the
+channel, and sends the write again only if the answer is 0 and the top has not
+seen the write's ``csr_ack``.
+
 Segment credit
 ~~~~~~~~~~~~~~
 
@@ -575,11 +586,11 @@ Requests that meet
    * - Register access during a core reset
      - not acknowledged until the core domain has left reset, then performed.
        An access that the core domain has taken when its reset starts may
-       instead complete before the reset. A read then returns the register's
-       value, and the reset clears what a write set, except that a committed
-       context word is kept. An access that the core domain completed before
-       its reset is not performed again, and each request is acknowledged
-       once, however long the master holds ``reg_req``.
+       instead be performed before the reset. The reset clears what a write
+       set, except that a committed context word is kept. A write performed
+       before the reset is not performed again after it, and a read returns
+       the register's value. Each request is acknowledged once, however long
+       the master holds ``reg_req``.
    * - Register access during a cfg reset
      - the master keeps ``reg_req`` low; a request that has reached the core
        domain completes there, and its acknowledge is lost; a new request is
@@ -605,9 +616,9 @@ domain that it reaches. Hold each one low for at least 50 ns.
        (all registers to 0), and both pointers of each lane FIFO. The lanes are
        ignored until it ends. AXI valid outputs fall at once; the frame store's
        port is reset with it. Every stream is left disabled. The context
-       memories keep their contents, except that a context commit that the
-       reset meets before the core domain has taken it is performed after the
-       reset, with CTX_ADDR and the staged words cleared.
+       memories keep their contents. A context commit that the reset meets
+       before the channel has written the word is performed after the reset
+       instead, with CTX_ADDR and the staged words cleared.
    * - ``rx_rstN_n``
      - Clears lane N's capture flops and both pointers of its FIFO. A packet
        in flight on the lane is cut and dropped by the demux. A packet of

@@ -751,3 +751,39 @@ states the repaired behaviour.
   stage of the partition's flow reads them.
 
 VERSION bits 7:4 read 4 in release 2.4 (VERSION 0x0001_0042).
+
+Release 2.5: writes cut by a core reset
+---------------------------------------
+
+Release 2.5 is release 2.4 with the register block's handling of an access
+that a core reset cuts repaired, laid out anew with the flows, floorplan, clock
+gate trees and partition constraints of release 2.4 in the outline, pins and
+pin order of release 2.0. A write performed before a core reset is no longer
+performed again after it, so a context commit that the reset meets is
+performed exactly once. The interface states the behaviour.
+
+- The register block keeps two flags through a core reset until the request
+  falls: the access has been forwarded, and its write has been performed. A
+  local write is performed at its decode. A forwarded write is performed once
+  the channel has acknowledged it, and the top's CFG copy is written then.
+- After a reset that cut a forwarded write, the register block sends a probe,
+  a read with bit 0 of ``csr_wdata`` set, and sends the write again only if
+  the channel answers 0 and the write is not known to be performed. A local
+  write known to be performed is acknowledged without being performed again.
+  A read is performed again.
+- The channel answers from a flag that it keeps through the core reset. It
+  sets the flag when it takes a register write, when the engine writes a
+  committed word and when the staging register takes a loaded word. It clears
+  the flag when ``csr_req`` falls after ``csr_ack`` outside reset and when it
+  takes an access that is not a probe. The engine holds a context write off
+  in reset, so that a word is written only together with its acknowledge.
+- A request that falls in reset keeps the channel's flag, so the answer stays
+  right when the reset reaches the top one ``core_clk`` edge before the
+  channel or after it. The probe after the reset then clears the flag.
+
+A flag can still be left set when a cfg reset withdraws the request during the
+core reset. If the next write forwarded to that channel is then cut by another
+core reset before the channel has taken it, the write is acknowledged without
+being performed.
+
+VERSION bits 7:4 read 5 in release 2.5 (VERSION 0x0001_0052).

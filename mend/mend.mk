@@ -6,9 +6,10 @@
 MEND_BUILD   := build/mend
 MEND_SRC     := $(MEND_BUILD)/src
 MEND_PATCHES := mend/rtl.patch mend/tests.patch
+MEND_PICTURES := runs/mend
 MEND_CHAN_SDC := constraints/tdec_chan_mend.func.sdc
 MEND_WORDS    = POWER_BUILD=$(MEND_BUILD) POWER_PATCHES="$(POWER_PATCHES) $(FIX_PATCHES) $(MEND_PATCHES)" \
-  POWER_RELEASE=2.4 POWER_CHAN=tdec_chan_mend POWER_TOP=tdec_top_mend POWER_PICTURES=runs/mend \
+  POWER_RELEASE=2.4 POWER_CHAN=tdec_chan_mend POWER_TOP=tdec_top_mend POWER_PICTURES=$(MEND_PICTURES) \
   POWER_CHAN_SDC=$(MEND_CHAN_SDC) POWER_CHAN_CONFIG=flow/chan/config_mend.mk
 
 MEND_STEPS := src chan-place chan-flow chan top-place top clock views checks signoff gates gates-bad spares picture table \

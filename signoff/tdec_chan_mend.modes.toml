@@ -1,5 +1,5 @@
-# tdec_chan_mend: functional mode and port budgets of the partition of release 2.4, whose constraints
-# give scan_en a budget
+# tdec_chan_mend: functional mode and port budgets of the partition of releases 2.4 and 2.5, whose
+# constraints give scan_en a budget
 
 [[mode]]
 name = "func"
