@@ -428,7 +428,7 @@ afterwards as 1.
      - RO
      - bits 31:16 = 1, bits 7:4 = layout revision (0 up to release 2.0, 1
        in release 2.1, 2 in release 2.2, 3 in release 2.3, 4 in release
-       2.4), bits 3:0 = ENGINES
+       2.4, 5 in release 2.5), bits 3:0 = ENGINES
    * - 0x008
      - AXI_ERR_COUNT
      - RW

@@ -740,8 +740,68 @@ dash means the stage did not produce the figure.
      - \-
      - 0
      - 7,086
+   * - retry-dev-chan
+     - work tree
+     - tdec_chan_retry
+     - development build: SIGNOFF PASS
+     - +0.048
+     - 0
+     - +0.008
+     - \-
+     - 0
+     - 6,098
+   * - retry-dev-top
+     - work tree
+     - tdec_top_retry
+     - development build: SIGNOFF PASS; make retry-checks pass
+     - +0.054
+     - 0
+     - +0.006
+     - \-
+     - 0
+     - 7,176
+   * - release-2.5-chan
+     - b867811
+     - tdec_chan_retry
+     - clean make signoff, in one go: SIGNOFF PASS
+     - +0.048
+     - 0
+     - +0.008
+     - \-
+     - 0
+     - 6,098
+   * - release-2.5-top
+     - b867811
+     - tdec_top_retry
+     - clean make signoff, in one go: SIGNOFF PASS; make retry-checks pass
+     - +0.054
+     - 0
+     - +0.006
+     - \-
+     - 0
+     - 7,176
+   * - release-2.5-chan-bars
+     - b867811
+     - tdec_chan_retry
+     - signoff --release on the clean run: SIGNOFF PASS
+     - +0.048
+     - 0
+     - +0.008
+     - \-
+     - 0
+     - 6,098
+   * - release-2.5-top-bars
+     - b867811
+     - tdec_top_retry
+     - signoff --release on the clean run: SIGNOFF PASS
+     - +0.054
+     - 0
+     - +0.006
+     - \-
+     - 0
+     - 7,176
 
-The 2.4 runs are recorded in `repair_2_4.rst <repair_2_4.rst>`_ and `release_2_4.rst <release_2_4.rst>`_. The 2.3 runs are recorded in `repair_2_3.rst <repair_2_3.rst>`_ and `release_2_3.rst <release_2_3.rst>`_, and its mutant survivors in `mutants_2_3.rst <mutants_2_3.rst>`_. The 2.2 runs are recorded in `power_recovery.rst <power_recovery.rst>`_. The trial is recorded in `trial.rst <trial.rst>`_. The top's routed runs are recorded in
+The 2.5 runs are recorded in `repair_2_5.rst <repair_2_5.rst>`_ and `release_2_5.rst <release_2_5.rst>`_. The 2.4 runs are recorded in `repair_2_4.rst <repair_2_4.rst>`_ and `release_2_4.rst <release_2_4.rst>`_. The 2.3 runs are recorded in `repair_2_3.rst <repair_2_3.rst>`_ and `release_2_3.rst <release_2_3.rst>`_, and its mutant survivors in `mutants_2_3.rst <mutants_2_3.rst>`_. The 2.2 runs are recorded in `power_recovery.rst <power_recovery.rst>`_. The trial is recorded in `trial.rst <trial.rst>`_. The top's routed runs are recorded in
 `top_first_route.rst <top_first_route.rst>`_, `top_clock_eco.rst <top_clock_eco.rst>`_ and
 `top_signoff.rst <top_signoff.rst>`_. The channel's routed runs are
 recorded in `chan_signoff_1.rst <chan_signoff_1.rst>`_, `chan_signoff_2.rst

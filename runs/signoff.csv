@@ -107,6 +107,22 @@ tdec_chan_metal,setup_slack_ns,0.049286
 tdec_chan_metal,synth_cells,28841
 tdec_chan_metal,timed_endpoints,40775
 tdec_chan_metal,wire_length_um,383951
+tdec_chan_retry,bench_stream_switch_cycles,12
+tdec_chan_retry,bench_symbol_interval_cycles,2
+tdec_chan_retry,cell_area_um2,6097.92
+tdec_chan_retry,core_area_um2,25643.9
+tdec_chan_retry,die_area_um2,26340.3
+tdec_chan_retry,excepted_endpoints,19055
+tdec_chan_retry,exceptions,20
+tdec_chan_retry,hold_slack_ns,0.008373
+tdec_chan_retry,logic_power_mw,5.01587
+tdec_chan_retry,max_delays_ns,1.6
+tdec_chan_retry,period_ns,1
+tdec_chan_retry,power_mw,62.7446
+tdec_chan_retry,setup_slack_ns,0.04759
+tdec_chan_retry,synth_cells,28656
+tdec_chan_retry,timed_endpoints,41337
+tdec_chan_retry,wire_length_um,379584
 tdec_top,bench_cycles,24957
 tdec_top,bench_stream_switch_cycles,12
 tdec_top,bench_symbol_interval_cycles,2
@@ -222,3 +238,20 @@ tdec_top_metal,setup_slack_ns,0.094325
 tdec_top_metal,synth_cells,37796
 tdec_top_metal,timed_endpoints,50981
 tdec_top_metal,wire_length_um,390332
+tdec_top_retry,bench_cycles,29075
+tdec_top_retry,bench_stream_switch_cycles,12
+tdec_top_retry,bench_symbol_interval_cycles,2
+tdec_top_retry,cell_area_um2,7175.53
+tdec_top_retry,core_area_um2,107207
+tdec_top_retry,die_area_um2,195473
+tdec_top_retry,excepted_endpoints,20292
+tdec_top_retry,exceptions,23
+tdec_top_retry,hold_slack_ns,0.005539
+tdec_top_retry,logic_power_mw,6.69805
+tdec_top_retry,max_delays_ns,1
+tdec_top_retry,period_ns,1
+tdec_top_retry,power_mw,282.955
+tdec_top_retry,setup_slack_ns,0.053967
+tdec_top_retry,synth_cells,37542
+tdec_top_retry,timed_endpoints,51181
+tdec_top_retry,wire_length_um,385729

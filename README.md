@@ -9,8 +9,9 @@ partitions (`tdec_chan`) under an L-shaped top (`tdec_top`), in two speed
 grades with the same outline and pins: 850 MHz (release 1.2) and 1.0 GHz
 (release 2.0). Release 2.1 is a metal-only revision of the 1.0 GHz grade,
 release 2.2 its power recovery, release 2.3 repairs four faults of the 2.2
-RTL, and release 2.4 repairs the register port's handshake across a core reset
-and meets the flat setup floor that 2.3 missed.
+RTL, release 2.4 repairs the register port's handshake across a core reset
+and meets the flat setup floor that 2.3 missed, and release 2.5 makes a write
+that a core reset cuts be performed once.
 
 ![tdec_top of the 1.0 GHz grade, routed](runs/grade_top_layout.png)
 
@@ -23,9 +24,20 @@ and [runs/metal_top_layout.png](runs/metal_top_layout.png), and the 850 MHz
 layouts are [runs/top_layout.png](runs/top_layout.png) and
 [runs/chan_layout.png](runs/chan_layout.png).
 
-**Status: release 2.4 is signed off, and so are releases 2.2, 2.1, 2.0 and 1.2;
-release 2.3 passed the sign-off command at both levels but missed one of the
-project's own checks, so it is not signed off.** Release 2.4: one
+**Status: release 2.5 is signed off, and so are releases 2.4, 2.2, 2.1, 2.0
+and 1.2; release 2.3 passed the sign-off command at both levels but missed one
+of the project's own checks, so it is not signed off.** Release 2.5: one
+`make signoff` from a clean checkout of commit b867811 ran to its end in
+78 minutes and ended in SIGNOFF PASS for `tdec_chan_retry` (29 passed) and
+`tdec_top_retry` (30 passed), with every check of `make retry-checks` and the
+clock gate check passing, flat setup at SS +37.5 ps against the 25 ps floor
+among them. `signoff run --release` then passed on both levels of that
+checkout (`tdec_chan_retry` 30 passed, `tdec_top_retry` 31
+passed, records included) ([runs/release_2_5.rst](runs/release_2_5.rst)). CI
+(`.ci/run` with an empty `HOME`) passed on a clean clone of b867811 in 832 s.
+The routed layouts of 2.5, with the clock gates marked, are
+[runs/retry_chan_layout.png](runs/retry_chan_layout.png) and
+[runs/retry_top_layout.png](runs/retry_top_layout.png). Release 2.4: one
 `make signoff` from a clean checkout of commit 7104763 ran to its end in
 75 minutes and ended in SIGNOFF PASS for `tdec_chan_mend` (29 passed) and
 `tdec_top_mend` (30 passed), with every check of `make mend-checks` and the
@@ -74,14 +86,103 @@ Release 1.1 was commit 6d09510 and release 1.0 commit ab72ed0. The RTL in
 release 1.2 changes it by the patch in `eco/`, the 1.0 GHz grade by that patch
 and the one in `grade/`, release 2.1 by those and the one in `metal/`, release
 2.2 by those and the one in `power/`, release 2.3 by those and the one in
-`fix/`, and release 2.4 by those and the one in `mend/`. The 2.4 layout does
-not use the metal-only ECO of 2.1 (`metal/metal.mk`, `flow/metal/`) or the ECO
-of 1.2 (`eco/eco.mk`, the partition's ECO scripts in `flow/chan/`). They stay
+`fix/`, release 2.4 by those and the one in `mend/`, and release 2.5 by those
+and the one in `retry/`. The 2.5 layout does not use the metal-only ECO of 2.1
+(`metal/metal.mk`, `flow/metal/`) or the ECO of 1.2 (`eco/eco.mk`, the
+partition's ECO scripts in `flow/chan/`). They stay
 in the tree for `make signoff-2.1` and `make signoff-1.2`, outside CI, and last
-ran at commit a7f7d46 (2.1) and 08a8e61 (1.2 and 2.0). `make signoff-2.3`
-keeps release 2.3, whose release run was of commit 44e79c8; it has not been run
-again with the 2.4 scripts, which change it only by taking its picture name
-as a make variable.
+ran at commit a7f7d46 (2.1) and 08a8e61 (1.2 and 2.0). `make signoff-2.4`
+keeps release 2.4, whose release run was of commit 7104763. It has not been run
+again with the 2.5 scripts, which change it only by taking its picture name as
+a make variable and writing its pictures, spare tables and power record under
+build/earlier/2.4. `make signoff-2.3` keeps release 2.3, whose release run was
+of commit 44e79c8; it has not been run again since, and the later scripts
+change it only by taking its picture name as a make variable.
+
+## Release 2.5: writes cut by a core reset
+
+Release 2.5 is release 2.4 with the register block's handling of an access
+that a core reset cuts repaired, laid out anew with the 2.4 flows, floorplan,
+clock gate trees and partition constraints in the outline, pins and pin order
+of release 2.0. The specification's *Release 2.5: writes cut by a core reset*
+section lists the changes, the interface states the behaviour (*Control bus*,
+*Requests that meet* and *Resets*), and
+[runs/repair_2_5.rst](runs/repair_2_5.rst) records the development build.
+
+- A core reset that met a forwarded access before its acknowledge reached the
+  register block left the request up, and the block forwarded the access
+  again after the reset. A context commit that the channel had already
+  written was then performed a second time, with CTX_ADDR and the staged
+  words cleared, so stream 0's word 0 took zeros.
+- The register block now keeps, through the core reset and until the request
+  falls, whether it forwarded the access and whether the access's write was
+  performed. After a reset that cut a forwarded write it probes the channel,
+  with a read whose `csr_wdata` bit 0 is set, and sends the write again only
+  if neither side has seen it performed. A write performed before the reset
+  is acknowledged after it without being performed again, and a read is
+  performed again. The top's CFG copy is written at the channel's
+  acknowledge.
+- The channel answers the probe from a flag that the core reset does not
+  clear, set when it takes a write, when the engine writes a committed word
+  and when a load fills the staging register. The engine writes no context
+  word in a reset cycle.
+- VERSION bits 7:4 read 5 (VERSION 0x0001_0052).
+- Tests: `retry/tests.patch` adds `reset_commit` to the top bench (a 50 ns
+  core reset swept across a CTX_CMD commit, 32 steps in each of two
+  channels) and `reset_probe` to the channel bench (the probe after resets at
+  each cycle of a commit, a register write and a read), each in an existing
+  run. Both runs fail on the 2.4 RTL (`make bench-retry-2.4`, in CI), where
+  the commit was performed twice at 10 and 12 of the 32 steps, and both
+  benches pass on 2.5 (`make bench-retry`).
+- Equivalence: the partition's placed netlist and the top's synthesized
+  netlist, with the partitions as black boxes, are proved against the 2.5 RTL
+  (`make retry-equiv`): EQUIVALENT at both levels.
+
+Figures of 2.5 come from the release run of commit b867811
+([runs/release_2_5.rst](runs/release_2_5.rst), power by unit in
+[runs/power_2_5.rst](runs/power_2_5.rst)), those of 2.4 from the release run
+of commit 7104763. Power is the sign-off command's estimate.
+
+| Figure | 2.4 (7104763) | 2.5 (b867811) |
+|---|---|---|
+| Partition setup / hold, sign-off | +62.8 / +10.0 ps | +47.6 / +8.4 ps |
+| Top setup / hold, sign-off | +59.4 / +10.3 ps | +54.0 / +5.5 ps |
+| Flat func setup at SS / hold at FF | +43.1 / +10.3 ps | +37.5 / +5.5 ps |
+| Flat shift hold at SS / FF | +26.9 / +8.3 ps | +20.1 / +9.3 ps |
+| core_clk insertion / skew at SS | 524.4 / 97.8 ps | 548.4 / 98.3 ps |
+| Partition logic power (goal at most 6.2 mW) | 5.15 mW | 5.02 mW |
+| Top logic power (goal at most 11.0 mW) | 6.57 mW | 6.70 mW |
+| Block power at the workload | 283.4 mW | 283.0 mW |
+| Cells placed, partition / top | 38,971 / 45,855 | 39,965 / 46,620 |
+| Cell area, partition / top | 6,006.2 / 7,086.1 um2 | 6,097.9 / 7,175.5 um2 |
+| SLVT, partition / top | 5.7 / 4.0% | 5.4 / 6.1% |
+| Drop, partition / top / both | 0.53 / 1.14 / 1.67% | 0.52 / 1.13 / 1.66% |
+| Mutants caught, partition / top | 28 and 14 / 27 and 19 | 28 and 14 / 27 and 19 |
+| Coverage, lines / branches | 100 / 99.8%, 100 / 99.6% | 100 / 99.8%, 99.9 / 99.4% |
+| Top's bench runs in the command's simulator, `--release` run | 35.3 s | 37.1 s |
+
+Open for release 2.5, with their reasons:
+
+- A channel's probe flag can be left set when a cfg reset withdraws the
+  request while a core reset holds it. If the next write forwarded to that
+  channel is then cut by another core reset before the channel has taken it,
+  the write is acknowledged without being performed. No test covers this.
+- The probe's answer holds when the top and the channel see the start of a
+  core reset at the same `core_clk` edge or one edge apart; a wider spread was
+  not analysed.
+- The top's bench runs took 37.1 s together in the top's `--release` run and
+  40.9 s in the sign-off run of `make signoff`, which shared the machine with
+  the partition's `--release` run, against the 40 s that the command's guide
+  asks for (35.3 s in 2.4; `reset_commit` adds about 2.5 s). The command's
+  mutant and gate runs passed within their time-outs.
+- The top's line coverage is 99.9 %: the register block's state machine now
+  has three unused codes, and its `default` branch is not reached.
+- `reset_commit` compares one of the eight words of each commit at each step
+  and sweeps two words at one seed; `reset_probe` starts the reset on one
+  phase of `core_clk` and runs no decode traffic.
+- core_clk skew across the hierarchy is 98.3 ps against its limit of 100 ps.
+- Every item listed as open for 2.4 below still holds, except the top's bench
+  time, which the item above replaces.
 
 ## Release 2.4: register port handshake and scan enable budget
 
@@ -648,8 +749,12 @@ team's synthesis, layout, simulation and equivalence tools named in
 | Command | What it does |
 |---|---|
 | `make test` | model self-tests, generated cases against their generator, both testbenches in the simulator |
-| `make ci` | what CI runs: the above checks and the 2.1 model's, the 2.3 runs that must fail on the 2.2 RTL and the 2.4 run that must fail on the 2.3 RTL, the sign-off command's function checks on both levels of release 2.4 (with coverage and mutants), the 2.4 partition's flow through placement with its floorplan check, equivalence proof and early check, the early check of the 2.4 top on its synthesized netlist, the generated constraints against their generator, and lock and design of every earlier configuration |
-| `make signoff` | release 2.4: the 2.0 layouts (the reference of its frozen pins and outline), both 2.4 levels from the sources to GDS, their proof against the 2.4 RTL, clock measurement, spare tables and pictures, the sign-off command on `tdec_chan_mend` and `tdec_top_mend` (recording their figures in runs/signoff.csv), the views and checks of the 2.4 hierarchy with the clock gate check, and the power record runs/power_2_4.rst |
+| `make ci` | what CI runs: the above checks and the 2.1 model's, the 2.3 runs that must fail on the 2.2 RTL, the 2.4 run that must fail on the 2.3 RTL and the 2.5 runs that must fail on the 2.4 RTL, the sign-off command's function checks on both levels of release 2.5 (with coverage and mutants), the 2.5 partition's flow through placement with its floorplan check, equivalence proof and early check, the early check of the 2.5 top on its synthesized netlist, the generated constraints against their generator, and lock and design of every earlier configuration |
+| `make signoff` | release 2.5: the 2.0 layouts (the reference of its frozen pins and outline), both 2.5 levels from the sources to GDS, their proof against the 2.5 RTL, clock measurement, spare tables and pictures, the sign-off command on `tdec_chan_retry` and `tdec_top_retry` (recording their figures in runs/signoff.csv), the views and checks of the 2.5 hierarchy with the clock gate check, and the power record runs/power_2_5.rst |
+| `make retry-chan retry-top`, `make retry-signoff`, `make retry-equiv` | the 2.5 layouts, the sign-off command on them, and their proof against the 2.5 RTL |
+| `make retry-views`, `make retry-checks`, `make retry-gates`, `make retry-table` | the 2.5 hand-off views into build/retry/views, the project's checks of its hierarchy with the +25 ps setup floor, the clock gate check alone, and the power record |
+| `make bench-retry`, `make bench-retry-2.4` | the 2.5 benches on the 2.5 RTL, and the channel and top runs that hold the 2.5 tests on the 2.4 RTL, which fails unless each of them fails there |
+| `make signoff-2.4` | release 2.4 as released: the 2.0 layouts, both 2.4 levels, their proof against the 2.4 RTL, the sign-off command on `tdec_chan_mend` and `tdec_top_mend`, views and checks; its pictures, spare tables and power record go to build/earlier/2.4 |
 | `make mend-chan mend-top`, `make mend-signoff`, `make mend-equiv` | the 2.4 layouts, the sign-off command on them, and their proof against the 2.4 RTL |
 | `make mend-views`, `make mend-checks`, `make mend-gates`, `make mend-table` | the 2.4 hand-off views into build/mend/views, the project's checks of its hierarchy with the +25 ps setup floor, the clock gate check alone, and the power record |
 | `make bench-mend`, `make bench-mend-2.3` | the 2.4 benches on the 2.4 RTL, and the run that holds the 2.4 test on the 2.3 RTL, which fails unless it fails there |
